@@ -1,0 +1,413 @@
+Rotor engine specification
+==========================
+
+The rotor engine advances one deep-bar induction machine by one model step of
+2.0 us every 150 cycles of the 75 MHz main clock ``clk``. It is one of the two
+motor engines of a drive hardware-in-the-loop tester. The tester's host loads
+the machine's tables, factors and parameters over an in-band packet link, and
+the engine then returns one word of phase currents, speed and torque to the
+DAC interface every step.
+
+The engine has two levels. ``bar_group`` is a hardened partition that solves
+seven rotor bars. It is placed four times (``u_bar_group0`` to
+``u_bar_group3``), and quadrant q holds bars 7q to 7q+6. ``rotor_engine`` is
+the top level. It holds the stator and mechanical models, the coupling
+interpolation, the volt-second conversion of gate timestamps, the host link
+with its packet parser, six SRAMs and the gate-capture macro.
+
+Every formula in this document is bit-exact. The reference model
+(``model/rotor_model.py``) implements it, and the testbench compares the RTL
+against vectors from that model.
+
+Conventions
+-----------
+
+All quantities are two's complement integers unless a table says unsigned.
+A scale of 2^-n means that the integer v stands for v / 2^n in per-unit.
+
+======================  =================================================
+notation                meaning
+======================  =================================================
+``floor(v / 2^n)``      arithmetic shift right by n (rounds toward minus
+                        infinity)
+``satN(v)``             v clamped to the range of an N-bit signed integer
+``v[a:b]``              bits a down to b of v, as an unsigned field unless
+                        the text says signed
+exact                   computed without any loss, so the RTL must carry
+                        enough bits
+======================  =================================================
+
+Operands of the 18x18 multipliers are formed by the functions below.
+
+=================  ======================================  ==========  ==============
+operand            definition                              scale       use
+=================  ======================================  ==========  ==============
+``opj(v)``         ``v[31:14]`` (signed), v 32-bit         2^-12       currents
+``opd(v)``         ``sat18(floor(v / 2^6))``, v 32-bit     2^-20       increments
+``opu(u)``         ``sat18(floor(u / 2^14))``, u 41-bit    2^-20       drive term
+``opi(i)``         ``i[23:6]`` (signed), i 24-bit          2^-14       stator current
+``ope(e)``         ``sat18(floor(e / 2^10))``, e 32-bit    2^-12       stator EMF sum
+``opf(p)``         ``sat18(floor(p / 2^10))``, p 32-bit    2^-12       flux, torque
+``opw(w)``         ``w[31:14]`` (signed), w 32-bit         2^-14       speed
+``opn(t)``         ``sat18(floor(t / 2^8))``, t 32-bit     2^-14       net torque
+=================  ======================================  ==========  ==============
+
+Rotor bar model
+---------------
+
+Each rotor bar is a ladder of ``SEGMENTS`` radial segments (S), numbered 0 at
+the bottom of the slot to S-1 at the air gap. Each segment carries two
+conductors (the double cage), so every state is a 2-vector and every
+coefficient a 2x2 block. S is 4 in this design (see `Segment count`_).
+
+The state of segment k is its loop current j_k, the sum of the branch currents
+of segments 0 to k. In loop currents the slot leakage inductance is
+block-diagonal (l_k) and the resistance is block-tridiagonal. With branch
+current i_k = j_k - j_k-1 (j_-1 = 0), branch voltage v_k = R_k i_k and
+v_S = 0, loop k obeys
+
+    (R j)_k + (l_k / h) (j_k(n+1) - j_k(n)) = c u_b(n) for k = S-1, else 0,
+
+where (R j)_k = v_k - v_k+1. In the steady state every branch carries the same
+voltage, so a constant drive spreads over all segments in inverse proportion
+to their resistance, which is the deep-bar effect. The engine solves for the
+increment d = j(n+1) - j(n):
+
+    T d = -R j(n) + c u_b(n),    T = R + L / h.
+
+T is block-tridiagonal with T_k,k = R_k + R_k+1 + l_k / h (R_S = 0),
+T_k,k-1 = -R_k and T_k,k+1 = -R_k+1. Solving for the increment keeps the
+32-bit currents exact while the multipliers see only 18-bit operands, so a
+decay with a 20 ms time constant is not lost to rounding.
+
+Factor program
+~~~~~~~~~~~~~~
+
+The factors are computed offline by ``model/factors.py`` for the step size
+h = 2.0 us, checked there against a direct solve for S = 4, 5 and 6, and
+loaded once through factor packets. All 28 bars share them. The block LU
+pivots are
+
+    D_0 = T_0,0,    D_k = T_k,k - T_k,k-1 D_k-1^-1 T_k-1,k.
+
+==========  ================================  ==========================
+factor      value                             use
+==========  ================================  ==========================
+``B_k``     -D_k^-1 R_k                       history, own branch
+``A_k``     D_k^-1 R_k+1 (zero at k = S-1)    history, branch above
+``NL_k``    -D_k^-1 T_k,k-1 (zero at k = 0)   forward pass
+``NU_k``    -D_k^-1 T_k,k+1 (zero at k = S-1) back pass
+``C``       D_S-1^-1 c (a 2-vector)           drive at the air gap
+==========  ================================  ==========================
+
+Every factor word is 18-bit signed with a scale of 2^-24. The factor program
+rejects a machine whose factors do not fit.
+
+Partition step
+~~~~~~~~~~~~~~
+
+For each bar the partition computes, per component c of a 2-vector and with
+row c of each block written as (M[c][0], M[c][1]):
+
+#. Branch currents: ``b_k = sat32(j_k - j_k-1)`` with j_-1 = 0.
+
+#. History, own branch, for every k:
+   ``r'_k = sat32(j0 + floor((B_k[c][0] opj(b_k,0) + B_k[c][1] opj(b_k,1)) / 2^10))``
+   with j0 = 0.
+
+#. History, branch above, for k < S-1:
+   ``r_k = sat32(r'_k + floor((A_k[c][0] opj(b_k+1,0) + A_k[c][1] opj(b_k+1,1)) / 2^10))``.
+
+#. Drive: the linkage ``lin_b = m_alpha i_alpha + m_beta i_beta`` (exact,
+   40 bits, scale 2^-34) from the bar's coupling word and the stator current,
+   ``u_b = lin_b - prev_b`` (exact, 41 bits), then ``prev_b = lin_b``.
+   ``prev_b`` is 0 after reset.
+
+#. History of the air-gap segment:
+   ``r_S-1 = sat32(r'_S-1 + floor(C[c] opu(u_b) / 2^18))``.
+
+#. Forward pass: ``y_0 = r_0``, and for k = 1 to S-1
+   ``y_k = sat32(r_k + floor((NL_k[c][0] opd(y_k-1,0) + NL_k[c][1] opd(y_k-1,1)) / 2^18))``.
+
+#. Back pass: ``d_S-1 = y_S-1``, and for k = S-2 down to 0
+   ``d_k = sat32(y_k + floor((NU_k[c][0] opd(d_k+1,0) + NU_k[c][1] opd(d_k+1,1)) / 2^18))``.
+
+#. Update: ``j_k = sat32(j_k + d_k)`` for every k.
+
+#. Flux: ``F_c = sum over the seven bars of m_c opj(j_S-1,0)`` (exact, using
+   the updated current of conductor 0 of the air-gap segment), and
+   ``psi_c = sat32(floor(F_c / 2^4))`` with a scale of 2^-22.
+
+The sums inside a ``floor`` are exact. Each ``sat32`` is applied where it is
+written, so the order of rounding above is part of the specification.
+
+The segment current j is 32-bit with a scale of 2^-26 (plus or minus 32
+per-unit). The intermediate r, y and d have the same format.
+
+Partition schedule
+~~~~~~~~~~~~~~~~~~
+
+The partition has four 18x18 multiply-add units. Together they form one 2x2
+matrix-vector product per cycle. The seven bars issue round-robin, bar 0
+first, so each dependent operation of a bar is issued exactly seven cycles
+after the one it depends on, and every result must be written back within
+seven cycles. The passes are issued in this order:
+
+=======  ================================  =============  =========
+phase    work                              cycles         at S = 4
+=======  ================================  =============  =========
+H1       own-branch and above-branch       14 (S-1)       42
+         history of segments 0 to S-2
+D        drive linkage of bars 0 to 6      7              7
+H2       own-branch history and drive      14             14
+         term of segment S-1
+F        forward pass, k = 1 to S-1        7 (S-1)        21
+B        back pass, k = S-2 down to 0      7 (S-1)        21
+X        flux products                     7              7
+=======  ================================  =============  =========
+
+The busy time is 28 S cycles, 112 at S = 4, 140 at S = 5 and 168 at S = 6. Phase D waits for the stator word and for the coupling word of the
+bar it serves, so a late word stalls the sweep without changing any result.
+The partition asserts ``flux_valid`` once all seven bars are updated and the
+flux is summed.
+
+Segment count
+~~~~~~~~~~~~~
+
+``SEGMENTS`` is a parameter of ``bar_group`` (4 to 6). Its value is chosen
+from the first synthesis as the one whose partition comes nearest 18,000
+cells while the step closes within 150 cycles. The loop-current form costs
+two history products per segment, so the step closes only at S = 4. The
+counts behind the choice are in the run records.
+
+Top-level models
+----------------
+
+Each step n starts with the step-start cycle. At that cycle the engine latches
+the angle theta_n, the flux sum psi(n-1) of the previous step and the latest
+gate timestamp word.
+
+Volt-seconds
+~~~~~~~~~~~~
+
+The gate-capture macro reports, for each phase p in a, b, c, the number of
+clock cycles ``on_p`` in which that phase's upper gate was on during the last
+window. With the window length W (parameter ``GATE_RANGE``):
+
+* ``v_p = 2 on_p - W``
+* ``sa = sat18(2 v_a - v_b - v_c)`` and ``sb = sat18(v_b - v_c)``
+* ``vs_alpha = sat32(floor(VA sa / 2^8))`` and ``vs_beta = sat32(floor(VB sb / 2^8))``
+
+The volt-seconds have the flux scale 2^-22.
+
+The gate interface clears its timestamp register while the engine is not
+running, so the first step after RUN sees zero volt-seconds. Step n after
+that uses the window of step n-1.
+
+Stator model
+~~~~~~~~~~~~
+
+The stator sees the rotor's reply one step late, through psi(n-1), so it
+solves with the transient inductance (L_s + K)^-1, where K is the rotor's
+air-gap response. Per axis c, with the parameters of the table in
+`Run-time parameters`_:
+
+#. ``lambda_c(n) = sat32(lambda_c(n-1) + vs_c(n) - floor(RS_H opi(i_c(n-1)) / 2^12))``
+#. ``e_c = sat32(lambda_c(n) - psi_c(n-1) + floor((K_c0 opi(i_alpha(n-1)) + K_c1 opi(i_beta(n-1))) / 2^8))``
+#. ``iraw_c = sat24(floor((G_c0 ope(e_alpha) + G_c1 ope(e_beta)) / 2^8))``
+#. Saturation: ``sidx = min(255, floor((|lambda_alpha(n)| + |lambda_beta(n)|) / 2^16))``
+   (each magnitude saturated to 2^31 - 1), ``gain`` = bits [17:0] (signed)
+   of the saturation table's word ``sidx``, and
+   ``isat_c = sat24(floor(gain iraw_c / 2^16))`` (exact 18 by 24 product).
+#. Slotting: ``tidx = theta_n[31:24]``, ``slot`` = bits [17:0] (signed) of
+   the slotting table's word ``tidx``, and
+   ``i_c(n) = sat24(floor(slot isat_c / 2^16))``.
+
+The stator flux lambda is 32-bit with a scale of 2^-22, the stator current
+24-bit with a scale of 2^-20. Both, and psi(n-1), are 0 after reset.
+
+Coupling interpolation
+~~~~~~~~~~~~~~~~~~~~~~
+
+Coupling RAM q holds the profile of quadrant q at address ``l * 64 + a``
+(local bar l, angle index a), as ``{alpha[15:0], beta[15:0]}`` with a scale of
+2^-14. With ``a = theta_n[31:26]`` and ``f = theta_n[25:16]``, the lower
+word w0 is at ``{l, a}`` and the upper word w1 at ``{l, (a + 1) mod 64}``,
+so the angle wraps inside the bar. Per component,
+
+    m = w0 + floor((w1 - w0) f / 2^10),
+
+which always lies between w0 and w1. Words 448 to 511 are never read.
+
+Flux sum
+~~~~~~~~
+
+The four partition fluxes are summed exactly and the total is
+``psi_c(n) = sat32(psi_0,c + psi_1,c + psi_2,c + psi_3,c)``.
+
+Mechanical model
+~~~~~~~~~~~~~~~~
+
+#. Torque: ``T = sat32(floor((opf(psi_alpha(n)) opi(i_beta(n)) - opf(psi_beta(n)) opi(i_alpha(n))) / 2^4))``,
+   scale 2^-22.
+#. Net torque: ``N = sat32(T - T_LOAD * 2^8 - floor(FRICTION opw(w(n)) / 2^12))``.
+#. Speed: ``w(n+1) = sat32(w(n) + floor(INV_J opn(N) / 2^20))``, scale 2^-28.
+#. Angle: ``theta(n+1) = (theta(n) + floor(ANGLE_GAIN opw(w(n+1)) / 2^8)) mod 2^32``,
+   unsigned, a full electrical turn being 2^32.
+
+Speed and angle are 0 after reset and can be written while the engine is
+idle.
+
+DAC word
+~~~~~~~~
+
+=============  ====================================================  =======
+field          value                                                 scale
+=============  ====================================================  =======
+[63:48] ia     ``sat16(floor(i_alpha(n) / 2^8))``                    2^-12
+[47:32] ib     ``sat16(floor((56756 opi(i_beta(n)) - 32768 opi(i_alpha(n))) / 2^18))``  2^-12
+[31:16] speed  ``sat16(floor(w(n+1) / 2^16))``                       2^-12
+[15:0] torque  ``sat16(floor(T / 2^10))``                            2^-12
+=============  ====================================================  =======
+
+The constant 56756 is sqrt(3)/2 with a scale of 2^-16.
+
+Step sequence
+-------------
+
+The engine does not overlap steps. While running, the sequencer starts a step
+every ``STEP_PERIOD`` cycles (150 by default). If the previous step is not
+done when the next start is due, the start is held until it is done and the
+sticky overrun bit of the status word is set. A step is done when the four
+partitions have returned their flux, the speed and angle are updated and the
+DAC word has been issued.
+
+The step-start cycle is cycle 0 of the step. The table gives the order of work
+at S = 4. The exact cycle of each event is fixed by the RTL and appears in
+the status word as ``step_cycles``, the count from the step-start cycle to the
+cycle in which ``dac_valid`` is high. It must not exceed 150.
+
+================  ==================================  ======================
+cycles            top level                           each partition
+================  ==================================  ======================
+0                 latch theta, psi(n-1), timestamps   history pass starts
+1 to about 40     volt-seconds, stator model, 14      history of segments 0
+                  coupling reads per quadrant,        to 2
+                  coupling and stator words sent
+about 42 to 120                                       drive, air-gap history,
+                                                      forward, back, flux
+about 120 to 140  flux sum, torque, speed, angle,
+                  DAC word
+================  ==================================  ======================
+
+Host link and packets
+---------------------
+
+The host link carries 32-bit words on ``host_clk`` with a valid/ready
+handshake in each direction. Each direction has an asynchronous FIFO of eight
+words with Gray-coded pointers. The packet format, the types and the replies
+are given in the interface document. The rules of operation are:
+
+* Every packet gets exactly one reply, in the order of the requests, unless
+  a host reset aborts it.
+* A reply waits while the outbound FIFO is full. The parser then stops
+  taking words, so the inbound FIFO fills and ``host_in_ready`` falls. No
+  reply is dropped.
+* Tables, factors and the mechanical state are written only while the engine
+  is idle, meaning stopped and with its current step done. A write that
+  arrives after a STOP whose step is still running waits until the step is
+  done. A write that arrives while the engine runs with no STOP is consumed,
+  discarded and answered with status BUSY.
+* Table and factor words are written as they arrive. A checksum error is
+  found only at the end of the packet, so the host must send such a packet
+  again.
+* Run-time parameters are double-buffered. A parameter packet writes a
+  shadow set. Once its checksum passes, the whole set takes effect at the
+  next step start, or at once while the engine is not running. A checksum
+  error, a time-out or a host reset restores the shadow set from the active
+  set, so a partial set never takes effect.
+* A packet in progress is aborted with status TIMEOUT when no word arrives for
+  1,024 ``clk`` cycles. A truncated packet is answered this way.
+* After a main reset the parser discards every word until the link has been
+  quiet for 1,024 ``clk`` cycles, so the rest of a packet cut by the reset is
+  never taken for a header. A host must therefore wait at least 1,024
+  ``clk`` cycles after a main reset before it sends a packet.
+
+Resets
+------
+
+``rst_n`` (clk domain) and ``host_rst_n`` (host_clk domain) are asynchronous
+active-low inputs. Each goes through its own ``reset_sync``, which asserts
+asynchronously and releases after two clock edges. In scan mode the raw
+reset port drives the flops directly. A partition's ``rst_n`` comes from the
+top's synchronized main reset.
+
+A reset never clears flops of the other domain asynchronously. Each side of
+the host link has a flag that is low while its own domain is in reset. The
+flag crosses to the other side through a two-stage synchronizer, and a side
+whose own flag or synchronized peer flag is low clears its FIFO pointers
+synchronously and takes no transfers. The Gray pointers cross through three
+stages, so a side always sees the peer's flag fall no later than any pointer
+change that the reset causes.
+
+=====================  ===================================================
+event                  outcome
+=====================  ===================================================
+``rst_n`` alone        The engine stops and its state is cleared
+                       (segment currents, drive history, stator flux and
+                       current, flux sum, speed, angle, sequencer,
+                       status). Run-time parameters return to their reset
+                       values. SRAM contents and partition factors are
+                       kept. Both FIFOs are emptied, ``host_in_ready`` and
+                       ``host_out_valid`` are low until both sides are
+                       out of reset, and the parser then discards words
+                       until the link has been quiet for 1,024 cycles.
+``host_rst_n`` alone   Both FIFOs are emptied, the packet being received is
+                       aborted without a reply, and a shadow parameter set
+                       is discarded. The engine keeps stepping.
+both together          Both outcomes above.
+=====================  ===================================================
+
+Each reset must be held low for at least eight cycles of the slower of the
+two clocks, 128 ns in functional mode and 320 ns in shift mode. That covers
+the two-stage release of the own reset, the peer flag's synchronizer and the
+synchronous clear on the other side, with margin for a clock ratio of up to
+two.
+
+Memories
+--------
+
+=====================  ==================================  ==================  ===============
+instance               macro                               contents            reader
+=====================  ==================================  ==================  ===============
+``u_coupling_ram0-3``  sky130_sram_2kbyte_1rw1r_32x512_8   quadrant profiles   interpolation q
+``u_saturation_ram``   sky130_sram_1kbyte_1rw1r_32x256_8   saturation gain     stator model
+``u_slotting_ram``     sky130_sram_1kbyte_1rw1r_32x256_8   slotting gain       stator model
+=====================  ==================================  ==================  ===============
+
+Port 0 (read-write) serves the parser, for loads while idle and for
+read-back at any time. Port 1 (read-only) serves the engine. The macros give
+read data after the falling edge of the clock, so each read port is captured
+by rising-edge registers inside its wrapper, and the wrapper is placed so that
+those registers sit within 50 um of the ``dout`` pins. That capture has half a
+period. The SRAM Liberty is typical only, so SRAM timing is an estimate and
+carries a 10% derate.
+
+Clocks and modes
+----------------
+
+==========  ==========  =========  ===========================================
+clock       port        period     drives
+==========  ==========  =========  ===========================================
+clk         ``clk``     13.333 ns  engine logic, partitions, SRAMs, gate capture
+host_clk    ``host_clk`` 16.0 ns   host side of both FIFOs
+==========  ==========  =========  ===========================================
+
+The two clocks are asynchronous. The modes are ``func`` and ``shift``. In
+``shift`` both clocks run at 40 ns (25 MHz). Scan uses muxed-D flops, and
+every chain stays in one clock domain, so no lockup latch is needed. Each
+partition has two chains. The top's own flops form three ``clk`` chains and
+one ``host_clk`` chain. No chain ends on a synchronizer's first stage. Clock
+gates (``sky130_fd_sc_hd__sdlclkp``) take ``scan_en`` as their test enable,
+and gate the state banks of each bar, the factor store and the parameter
+registers.

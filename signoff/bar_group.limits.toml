@@ -1,0 +1,27 @@
+kind = "block"
+kit = "sky130hd"
+cells = 36000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "met4"
+top_supply_layer = "met4"
+
+[timing]
+max_delay_ns = 13.333
+
+# Functional clock
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 13.333
+uncertainty_ns = [0.05, 0.4]
+
+# Scan shift at 25 MHz
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.4]
