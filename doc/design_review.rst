@@ -1,0 +1,187 @@
+Design review
+=============
+
+The plan of the rotor engine was reviewed before design work, from the
+requirements and the plan alone. A second set of cases was raised later by
+reading the plan and the requirements again. Each row gives the failing case,
+its severity, the fix that the specification now carries (or the reason for
+none), and the test or run that covers it. The status column says what has
+been run on the design as it stands, with the commit in the README.
+
+Bench runs are named by their ``+test=`` argument of the top-level testbench.
+Model tests are in ``model/test_model.py``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - Rounding the state to 18 bits stops slow currents from decaying. A
+       current of 4,000 LSB with a history factor of 1 - 1.0e-4 rounds back
+       to 4,000.
+     - serious
+     - The partition solves for the increment and keeps 32-bit segment
+       currents, with their 18 most significant bits as operands.
+     - model test ``test_free_decay``, bench run ``decay``
+     - see README
+   * - R2
+     - The stator current misses the rotor's reply for a whole step, so a
+       volt-second step gives 7% of the correct first-step change.
+     - serious
+     - The stator model solves with the transient inductance
+       (L_s + K)^-1, with K loaded as parameters.
+     - model test ``test_volt_second_step``, bench run ``vstep``
+     - see README
+   * - R3
+     - The block pivots D_k were undefined, and D_k = T_k,k gives a wrong
+       solution for two segments.
+     - minor
+     - The specification states D_k = T_k,k - T_k,k-1 D_k-1^-1 T_k-1,k.
+     - model test ``test_factors_direct_solve`` (S = 4, 5, 6)
+     - see README
+   * - R4
+     - The 24-bit stator current does not fit an 18-bit operand.
+     - minor
+     - Each drive product uses two partial products, counted in phase D of
+       the partition schedule.
+     - bench run ``workload`` (``step_cycles``), bench run ``saturation``
+     - see README
+   * - R5
+     - Some SRAM pins are not on the sides the plan first gave.
+     - minor
+     - The floorplan places port 0 drivers in a strip on the west edge and
+       leaves routing gaps above and below each SRAM.
+     - floorplan check after placement, driver within 30 um of each address
+       and write-mask pin
+     - driver distance not yet measured
+   * - R6
+     - A reset of one side alone corrupts both FIFOs.
+     - serious
+     - Either reset empties both FIFOs, through synchronized flags and a
+       synchronous clear on the other side.
+     - bench runs ``reset_min``, ``reset_main``, ``reset_host``
+     - see README
+   * - R7
+     - A host reset or a truncated packet leaves the parser out of frame.
+     - serious
+     - Sync code, length, checksum, a 1,024-cycle quiet time-out with an
+       error reply, and a host reset aborts the packet.
+     - bench run ``packets``
+     - see README
+   * - R8
+     - A load that follows a stop lands inside the running step.
+     - serious
+     - Tables and factors are written only while idle. A load after STOP
+       waits for the step to end.
+     - bench run ``stop_load``
+     - see README
+   * - R9
+     - Angle index 63 reads the next bar's word.
+     - minor
+     - The upper point is {bar, (a + 1) mod 64}.
+     - bench run ``angle63``
+     - see README
+   * - R10
+     - An overrun starts the next step over the running one.
+     - minor
+     - The start is held until the step is done, and a sticky bit is set.
+     - bench run ``overrun``
+     - see README
+   * - R11
+     - The spine could not carry the north-south traffic.
+     - serious
+     - Flux is summed in a chain beside the partitions, and the
+       configuration bus is narrow.
+     - the top's global route with its congestion map
+     - not yet run (routing follows placement)
+   * - R12
+     - The macro interface fails hold at the fast corner.
+     - serious
+     - The macro's fast view gives a minimum clock-to-output and hold time,
+       and hold buffers are allowed on those pins.
+     - sign-off and flat timing at the fast corner, both modes
+     - not yet run
+   * - R13
+     - SRAM address pins cannot meet their 40 ps slew limit from far away.
+     - serious
+     - A strong driver within about 30 um of every address and write-mask
+       pin. A pin that no cell can meet is listed as a macro pin with the
+       SDC's limit.
+     - electrical check at the slow corner
+     - not yet run
+   * - R14
+     - The table SRAMs had no routing room on their south side.
+     - minor
+     - The south band is about 480 um high with a 20 um gap below each table
+       SRAM.
+     - the top's global and detailed route
+     - not yet run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R15
+     - With branch currents and a block-diagonal R, a constant drive leaves
+       all current in the air-gap segment, so the deep-bar effect is lost,
+       and the model and its direct-solve check share the error.
+     - serious
+     - The state is in loop currents, with block-diagonal leakage and
+       block-tridiagonal resistance. The history pass takes two products per
+       segment, so the step closes in 150 cycles only at S = 4.
+     - model test ``test_deep_bar_steady_state``
+     - see README
+   * - R16
+     - A reset of one domain clears FIFO flops asynchronously inside the
+       other domain's setup window.
+     - serious
+     - Each side clears its own pointers synchronously once it sees the
+       peer's flag fall through a synchronizer. The Gray pointers cross
+       through three stages, so the flag is always seen first.
+     - bench runs ``reset_min``, ``reset_main``, ``reset_host``; the
+       crossing check after layout
+     - see README
+   * - R17
+     - After a main reset, payload can be taken for a header, overwrite a
+       kept table and hang the link.
+     - serious
+     - After a main reset the parser discards words until the link has been
+       quiet for 1,024 cycles, and a packet in progress is aborted with
+       TIMEOUT after 1,024 quiet cycles.
+     - bench runs ``reset_main``, ``packets``
+     - see README
+   * - R18
+     - Run-time parameters can take effect half-updated, or from a packet
+       that is then rejected.
+     - serious
+     - A parameter set takes effect whole, at the first step start after its
+       checksum passes, and is discarded on an error, a time-out or a host
+       reset.
+     - bench runs ``packets``, ``reset_host``
+     - see README
+   * - R19
+     - A load that arrives before the engine is idle is either lost or
+       blocks the stop command.
+     - serious
+     - After a STOP a load is held until the step is done. Without a STOP the
+       load is consumed, discarded and answered with BUSY.
+     - bench run ``stop_load``
+     - see README
