@@ -44,7 +44,7 @@ operand            definition                              scale       use
 =================  ======================================  ==========  ==============
 ``opj(v)``         ``v[31:14]`` (signed), v 32-bit         2^-12       currents
 ``opd(v)``         ``sat18(floor(v / 2^6))``, v 32-bit     2^-20       increments
-``opu(u)``         ``sat18(floor(u / 2^14))``, u 41-bit    2^-20       drive term
+``opu(u)``         ``sat18(floor(u / 2^14))``, u 42-bit    2^-20       drive term
 ``opi(i)``         ``i[23:6]`` (signed), i 24-bit          2^-14       stator current
 ``ope(e)``         ``sat18(floor(e / 2^10))``, e 32-bit    2^-12       stator EMF sum
 ``opf(p)``         ``sat18(floor(p / 2^10))``, p 32-bit    2^-12       flux, torque
@@ -119,8 +119,8 @@ row c of each block written as (M[c][0], M[c][1]):
    ``r_k = sat32(r'_k + floor((A_k[c][0] opj(b_k+1,0) + A_k[c][1] opj(b_k+1,1)) / 2^10))``.
 
 #. Drive: the linkage ``lin_b = m_alpha i_alpha + m_beta i_beta`` (exact,
-   40 bits, scale 2^-34) from the bar's coupling word and the stator current,
-   ``u_b = lin_b - prev_b`` (exact, 41 bits), then ``prev_b = lin_b``.
+   41 bits, scale 2^-34) from the bar's coupling word and the stator current,
+   ``u_b = lin_b - prev_b`` (exact, 42 bits), then ``prev_b = lin_b``.
    ``prev_b`` is 0 after reset.
 
 #. History of the air-gap segment:
@@ -409,5 +409,9 @@ every chain stays in one clock domain, so no lockup latch is needed. Each
 partition has two chains. The top's own flops form three ``clk`` chains and
 one ``host_clk`` chain. No chain ends on a synchronizer's first stage. Clock
 gates (``sky130_fd_sc_hd__sdlclkp``) take ``scan_en`` as their test enable,
-and gate the state banks of each bar, the factor store and the parameter
-registers.
+and gate the partition's state rings, factor words and coupling buffer, and
+the top's parameter registers. In the partition the bars rotate through one
+ring of seven words per segment, so the issuing bar is always at the same
+position and a read needs only a segment multiplexer. Each ring therefore has
+its own gate, which opens for the whole rounds in which that segment is
+used.
