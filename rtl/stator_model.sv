@@ -396,10 +396,17 @@ module stator_model (
     end
   end
 
+  // Register the flux magnitudes
+  // The magnitudes and their sum take two cycles, because the pair did not fit one at the slow corner.
+  always_ff @(posedge clk) begin
+    if (busy && slot == 5'd6) begin
+      magnitude_alpha <= magnitude(stator_flux_alpha);
+      magnitude_beta  <= magnitude(stator_flux_beta);
+    end
+  end
+
   // Index the saturation curve by the flux magnitude
-  assign magnitude_alpha = magnitude(stator_flux_alpha);
-  assign magnitude_beta  = magnitude(stator_flux_beta);
-  assign magnitude_sum   = 33'(magnitude_alpha) + 33'(magnitude_beta);
+  assign magnitude_sum = 33'(magnitude_alpha) + 33'(magnitude_beta);
 
   // Read the two table gains
   // The slotting word is read at start, the saturation word once both flux axes are new.
@@ -409,7 +416,7 @@ module stator_model (
       saturation_read <= 1'b0;
     end else begin
       slotting_read   <= start;
-      saturation_read <= busy && slot == 5'd6;
+      saturation_read <= busy && slot == 5'd7;
     end
   end
 
@@ -417,7 +424,7 @@ module stator_model (
     if (start) begin
       slotting_address <= angle[31:24];
     end
-    if (busy && slot == 5'd6) begin
+    if (busy && slot == 5'd7) begin
       saturation_address <= (magnitude_sum[32:16] > 17'd255) ? 8'd255 : magnitude_sum[23:16];
     end
   end
@@ -427,7 +434,7 @@ module stator_model (
     if (busy && slot == 5'd3) begin
       slotting_gain <= slotting_word[17:0];
     end
-    if (busy && slot == 5'd9) begin
+    if (busy && slot == 5'd10) begin
       saturation_gain <= saturation_word[17:0];
     end
   end
