@@ -1,0 +1,100 @@
+# Rotor engine implementation
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# Every ORFS run uses four threads, so that runs repeat exactly
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=4
+BAR_GROUP = $(ORFS) DESIGN_CONFIG=flow/bar_group/config.mk WORK_HOME=build/bar_group
+ROTOR_ENGINE = $(ORFS) DESIGN_CONFIG=flow/rotor_engine/config.mk WORK_HOME=build/rotor_engine
+
+BAR_GROUP_RESULTS = build/bar_group/results/sky130hd/bar_group/base
+ROTOR_ENGINE_RESULTS = build/rotor_engine/results/sky130hd/rotor_engine/base
+
+.PHONY: all bar_group-synth bar_group-floorplan bar_group-global-place bar_group-place bar_group-cts bar_group-abstract
+.PHONY: rotor_engine-synth rotor_engine-floorplan rotor_engine-place rotor_engine-cts
+.PHONY: sram-views check-floorplan check-floorplan-cases ci-flow
+
+all: rotor_engine-place
+
+# Partition
+bar_group-synth:
+	$(BAR_GROUP) synth
+	cp $(BAR_GROUP_RESULTS)/1_2_yosys.v build/bar_group/synth.v
+
+bar_group-floorplan:
+	$(BAR_GROUP) floorplan
+
+bar_group-global-place:
+	$(BAR_GROUP) 3_3_place_gp
+
+bar_group-place:
+	$(BAR_GROUP) place
+
+bar_group-cts:
+	$(BAR_GROUP) cts
+
+# Restart from a stage, for example make bar_group-clean_place
+bar_group-clean_%:
+	$(BAR_GROUP) clean_$*
+
+# Partition abstract for the top, one corner per session
+bar_group-abstract: build/bar_group/abstract/bar_group.lef
+
+build/bar_group/abstract/bar_group.lef: $(BAR_GROUP_RESULTS)/3_place.odb flow/bar_group/abstract.tcl
+	mkdir -p build/bar_group/abstract
+	for corner in slow typical fast; do \
+	  ABSTRACT_CORNER=$$corner openroad -no_splash -exit -threads 2 flow/bar_group/abstract.tcl || exit 1; \
+	done
+
+$(BAR_GROUP_RESULTS)/3_place.odb:
+	$(BAR_GROUP) place
+
+# SRAM views for the flow
+# The kit's 0.04 ns limit on address and mask pins stops repair at the slow corner, so the flow
+# reads a copy without it and the SDC's design limit holds those pins.
+SRAM_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
+SRAM_VIEWS = build/rotor_engine/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+             build/rotor_engine/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+
+sram-views: $(SRAM_VIEWS)
+
+build/rotor_engine/views/%.lib: $(SRAM_LIB_DIR)/%.lib
+	mkdir -p $(dir $@)
+	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+
+# Top level
+rotor_engine-synth: sram-views
+	$(ROTOR_ENGINE) synth
+	cp $(ROTOR_ENGINE_RESULTS)/1_2_yosys.v build/rotor_engine/synth.v
+
+rotor_engine-floorplan: sram-views bar_group-abstract
+	$(ROTOR_ENGINE) floorplan
+
+rotor_engine-place: sram-views bar_group-abstract
+	$(ROTOR_ENGINE) place
+
+rotor_engine-cts: sram-views bar_group-abstract
+	$(ROTOR_ENGINE) cts
+
+rotor_engine-clean_%:
+	$(ROTOR_ENGINE) clean_$*
+
+# Floorplan and scan targets of the placed levels
+CHECK = openroad -no_splash -exit -threads 2 scripts/check_floorplan.tcl
+
+check-floorplan:
+	CHECK_LEVEL=bar_group CHECK_ODB=$(BAR_GROUP_RESULTS)/3_place.odb CHECK_CONFIG=flow/bar_group/config.mk $(CHECK)
+	CHECK_LEVEL=rotor_engine CHECK_ODB=$(ROTOR_ENGINE_RESULTS)/3_place.odb CHECK_CONFIG=flow/rotor_engine/config.mk $(CHECK)
+
+# Each bad case must miss its own target, so a crash does not count
+check-floorplan-cases:
+	CHECK_LEVEL=bar_group CHECK_ODB=$(BAR_GROUP_RESULTS)/3_place.odb CHECK_CONFIG=flow/bar_group/config.mk \
+	  CHECK_CASE=tests/cases/floorplan_bad_pin_side.tcl $(CHECK) 2>&1 | grep "FAIL pin_sides"
+	CHECK_LEVEL=bar_group CHECK_ODB=$(BAR_GROUP_RESULTS)/3_place.odb CHECK_CONFIG=tests/cases/floorplan_bad_layers.mk \
+	  $(CHECK) 2>&1 | grep "FAIL routing_layers"
+	CHECK_LEVEL=rotor_engine CHECK_ODB=$(ROTOR_ENGINE_RESULTS)/3_place.odb CHECK_CONFIG=flow/rotor_engine/config.mk \
+	  CHECK_CASE=tests/cases/floorplan_bad_halo.tcl $(CHECK) 2>&1 | grep "FAIL macro_halo"
+
+ci-flow:
+	scripts/ci_flow.sh

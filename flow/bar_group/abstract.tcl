@@ -1,0 +1,28 @@
+# Bar group abstract
+
+# Pick the corner of this session
+# Each corner gets its own session, because with several corners loaded every view takes the
+# slow clock-to-output.
+set corner $::env(ABSTRACT_CORNER)
+set libraries {
+  slow sky130_fd_sc_hd__ss_100C_1v60.lib
+  typical sky130_fd_sc_hd__tt_025C_1v80.lib
+  fast sky130_fd_sc_hd__ff_n40C_1v95.lib
+}
+read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/[dict get $libraries $corner]
+
+# Read the placed partition
+read_db build/bar_group/results/sky130hd/bar_group/base/3_place.odb
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+
+# Time the partition alone
+# Only the clock is set: the top's own constraints add uncertainty, derates, drive and load,
+# and a driving cell on clk would be counted into every arc.
+create_clock -name clk -period 13.333 [get_ports clk]
+estimate_parasitics -placement
+
+# Write the views
+write_timing_model -library_name bar_group_$corner -cell_name bar_group build/bar_group/abstract/bar_group_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers build/bar_group/abstract/bar_group.lef
+}

@@ -1,0 +1,82 @@
+# Rotor engine flow settings
+
+export DESIGN_NAME = rotor_engine
+export DESIGN_NICKNAME = rotor_engine
+export PLATFORM = sky130hd
+
+# Macro views
+# The SRAM Liberty is a run-time copy without the 0.04 ns pin limit, and the partition views
+# are the abstract of the placed bar_group.
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_LIBS = build/rotor_engine/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+            build/rotor_engine/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+PARTITION_DIR = build/bar_group/abstract
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+                         $(SRAM_DIR)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+                         views/gate_capture.lef \
+                         $(PARTITION_DIR)/bar_group.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+                        $(SRAM_DIR)/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
+
+# Corners
+# Synthesis and every OpenROAD stage time the slow corner, and repair also sees the fast one.
+PDK_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PDK_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS) \
+                        views/gate_capture_ss_100C_1v60.lib $(PARTITION_DIR)/bar_group_slow.lib
+export FAST_LIB_FILES = $(PDK_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS) \
+                        views/gate_capture_ff_n40C_1v95.lib $(PARTITION_DIR)/bar_group_fast.lib
+override export LIB_FILES = $(PDK_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS) \
+                            views/gate_capture_ss_100C_1v60.lib
+
+# Synthesis
+# The SRAMs and gate_capture are read from their Liberty views as black boxes. The partitions
+# stay black boxes without a view, so that synthesis does not wait for their timing.
+export VERILOG_FILES = $(sort $(wildcard rtl/*.sv))
+export SDC_FILE = constraints/rotor_engine_func.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_BLACKBOXES = bar_group gate_capture
+export SYNTH_CANONICALIZE_TCL = flow/rotor_engine/synth.tcl
+
+# ABC sees neither wires nor the 5% derate and 0.4 ns of uncertainty, so it aims 2.3 ns short.
+# At the full period the stator model's multiply and flux paths placed 1.1 ns late.
+export ABC_CLOCK_PERIOD_IN_PS = 11000
+
+# Leave adders to the Kogge-Stone carry map and ABC, as in the partition
+export ADDER_MAP_FILE =
+
+# Floorplan
+# Four partitions of 1,138.50 x 582.08 um in a column with 25 um channels, a spine of 250 um,
+# the coupling SRAMs (683.10 um wide) with a 30 um strip of rows on their west, and a south band
+# of 480 um. A 20 um strip along the north edge leads the host pins into the spine.
+export DIE_AREA = 0 0 2121.98 2926.72
+export CORE_AREA = 10.12 10.88 2111.86 2915.84
+export FOOTPRINT_TCL = flow/rotor_engine/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/lib/scan.tcl
+export TAPCELL_TCL = flow/rotor_engine/tapcell.tcl
+export PDN_TCL = flow/rotor_engine/pdn.tcl
+export POST_PDN_TCL = flow/rotor_engine/analog_supply.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met5
+
+# Placement
+export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_TCL = flow/rotor_engine/setup.tcl
+export POST_GLOBAL_PLACE_TCL = flow/lib/connect.tcl
+export PRE_RESIZE_TCL = flow/rotor_engine/setup.tcl
+export PRE_DETAIL_PLACE_TCL = flow/rotor_engine/setup.tcl
+export POST_DETAIL_PLACE_TCL = flow/rotor_engine/eco.tcl
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.05
+export TNS_END_PERCENT = 100
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/rotor_engine/setup.tcl
+export POST_CTS_TCL = flow/rotor_engine/clock.tcl
+export FLOW_SDC = constraints/rotor_engine_func.sdc
+
+# Routing
+export MIN_CLK_ROUTING_LAYER = met3
+export PRE_GLOBAL_ROUTE_TCL = flow/rotor_engine/setup.tcl
