@@ -98,3 +98,8 @@ check-floorplan-cases:
 
 ci-flow:
 	scripts/ci_flow.sh
+
+# Test command of the README
+.PHONY: ci
+ci:
+	scripts/ci.sh
