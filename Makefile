@@ -103,3 +103,8 @@ ci-flow:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# Layout pictures for the run records
+.PHONY: pictures
+pictures:
+	scripts/layout_pictures.sh

@@ -415,3 +415,95 @@ ring of seven words per segment, so the issuing bar is always at the same
 position and a read needs only a segment multiplexer. Each ring therefore has
 its own gate, which opens for the whole rounds in which that segment is
 used.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. Each coupling SRAM feeds the partition
+level with it, the stator word is broadcast down the spine to all four
+partitions, and the flux comes back through a chain of adders beside the
+partitions to the stator and mechanical models in the south band.
+
+==================  ===========================================================
+region              contents
+==================  ===========================================================
+partition column    ``u_bar_group0`` (north) to ``u_bar_group3``, all R0, at
+                    the east edge of the core, 25 um apart, ports on their west
+                    edge
+SRAM column         the four coupling SRAMs, R0, each level with its partition,
+                    with a 30 um strip of rows on their west for the port 0
+                    drivers
+spine               between the columns, 250 um wide: coupling interpolation,
+                    flux sum stages, stator broadcast, host link and parser at
+                    the north end
+south band          480 um high: ``gate_capture`` at the southwest corner with
+                    its 40 um halo, the gate interface and volt-seconds at the
+                    halo edge, the two table SRAMs, the stator and mechanical
+                    models, the sequencer and the DAC output at the east end
+==================  ===========================================================
+
+The sizes follow from the first synthesis. The partition synthesized to
+275,790 um2 of cells, and scan flops add 37,240 um2, so a 50% start needs a
+core of 626,000 um2. As a 2:1 rectangle of whole sites and rows that is
+1,118.26 x 560.32 um (die 1,138.50 x 582.08 um). The top's core is then the
+SRAM column (30 + 683.10 um), the 250 um spine and the partition column
+(1,138.50 um) across, about 2,102 um, and four partitions with three 25 um
+channels, a 20 um strip at the north edge for the host pins and the 480 um
+south band, about 2,905 um high. Both are larger than the plan's 975 x 490 um
+and 1,940 x 2,520 um, because the RTL is larger than its estimate.
+
+Met5 runs east and west, and only met5 crosses the SRAMs, the partitions and
+the macro, so every north-south net of the top runs in the spine on met2 and
+met4. The partition routes on met1 to met4, the top on met1 to met5.
+
+The partition's port budgets come from where each port's driver or receiver
+sits at the top. A register gives about 0.5 ns of clock-to-output at the slow
+corner, and a buffered met2 or met3 wire about 1 ns per mm.
+
+==========================  ====================================  ==========  =======
+port group                  far end at the top                    top path    budget
+==========================  ====================================  ==========  =======
+``coupling_*``,             interpolation beside the SRAM, the    up to 1.6   4.0 ns
+``step_start``              sequencer's fan-out, within 0.6 mm    ns
+``stator_*``, ``factor_*``  broadcast register in the spine, up   up to 2.5   5.0 ns
+                            to 2 mm to the farthest partition     ns
+``rst_n``                   reset_sync release flop, up to 2 mm   up to 2.5   5.0 ns
+                                                                  ns
+``flux_*``                  flux sum stage beside the partition   up to 4.0   6.0 ns
+                                                                  ns
+``scan_*``                  test ports on the south edge          up to 3.0   6.0 ns
+                                                                  ns
+==========================  ====================================  ==========  =======
+
+The budgets are input and output delays counted from the mean clock arrival
+at the partition's registers, so the partition keeps the rest of the period,
+less 0.4 ns of uncertainty. In shift mode they are 16 ns for the scan inputs
+and 19 ns for the outputs of a 40 ns period.
+
+Clocking and margins
+--------------------
+
+Each clock has its own tree from its port on the south edge (``clk``) or north
+edge (``host_clk``). The partitions' trees are built inside the partitions,
+and the top's tree is balanced against their insertion delay. The SRAM clock
+pins are balanced against their capture registers. Setup is timed at
+ss, 1.60 V, 100 C with 0.4 ns of uncertainty and hold at ff, 1.95 V, -40 C with
+50 ps, both with 5% derates on cells and nets, and 10% on the SRAMs, whose
+views are typical only.
+
+The gate-capture interface is the tightest budget. The macro's clock-to-output
+and setup are 8.7 ns each at the slow corner, so 13.333 - 8.7 = 4.63 ns remain
+in each direction. After 0.4 ns of uncertainty and up to 0.6 ns between the
+macro's clock pin and the interface registers, about 3.6 ns are left for the
+wire and the register, so no logic stands between a macro pin and its
+interface register, and those registers sit at the edge of the halo. At the
+fast corner a register's clock-to-output is about 0.2 ns, so the control pins
+need hold buffers, which cost part of that setup margin.
+
+The SRAMs give read data after the falling edge, so a read port's capture has
+half a period, 6.67 ns, less the macro's access time. The capture registers
+sit in the wrappers, within 50 um of the ``dout`` pins.
+
+The host link's crossings are bounded by a maximum delay of one ``clk``
+period (13.333 ns) with ``-ignore_clock_latency`` and have no hold check.
+The asynchronous reset ports are bounded in the same way.
