@@ -31,7 +31,7 @@ First review
      - serious
      - The partition solves for the increment and keeps 32-bit segment
        currents, with their 18 most significant bits as operands.
-     - model test ``test_free_decay``, bench run ``decay``
+     - model test ``test_free_decay_follows_exponential``, bench run ``decay``
      - see README
    * - R2
      - The stator current misses the rotor's reply for a whole step, so a
@@ -39,14 +39,14 @@ First review
      - serious
      - The stator model solves with the transient inductance
        (L_s + K)^-1, with K loaded as parameters.
-     - model test ``test_volt_second_step``, bench run ``vstep``
+     - model test ``test_volt_second_step_gives_transient_current``, bench run ``vstep``
      - see README
    * - R3
      - The block pivots D_k were undefined, and D_k = T_k,k gives a wrong
        solution for two segments.
      - minor
      - The specification states D_k = T_k,k - T_k,k-1 D_k-1^-1 T_k-1,k.
-     - model test ``test_factors_direct_solve`` (S = 4, 5, 6)
+     - model test ``test_factors_match_direct_solve`` (S = 4, 5, 6) and ``test_diagonal_pivots_are_caught``
      - see README
    * - R4
      - The 24-bit stator current does not fit an 18-bit operand.
@@ -147,7 +147,7 @@ Second review
      - The state is in loop currents, with block-diagonal leakage and
        block-tridiagonal resistance. The history pass takes two products per
        segment, so the step closes in 150 cycles only at S = 4.
-     - model test ``test_deep_bar_steady_state``
+     - model test ``test_constant_drive_spreads_by_conductance``
      - see README
    * - R16
      - A reset of one domain clears FIFO flops asynchronously inside the

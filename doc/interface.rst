@@ -37,8 +37,10 @@ port                  dir   width  clock       edge    meaning
 
 Scan chains by bit: bits 2q and 2q+1 are the two chains of ``u_bar_group``\ q,
 bits 8 to 10 the top's ``clk`` chains and bit 11 its ``host_clk`` chain.
-``host_in_ready`` and ``host_out_valid`` are low while either domain is in
-reset. ``dac_valid`` is low during and after a main reset until the first
+``host_in_ready`` and ``host_out_valid`` are low while the host domain is in
+reset. After a main reset alone they fall within three ``host_clk`` cycles,
+once the main side's flag has crossed, and stay low until both sides are out
+of reset. A word taken in those cycles is discarded with the FIFO's contents. ``dac_valid`` is low during and after a main reset until the first
 step's DAC word.
 
 DAC word
@@ -186,7 +188,9 @@ Read targets:
 target  words                   contents
 ======  ======================  ===================================================
 0 to 5  the table's depth       the table RAM, through its port 0
-7       17                      active run-time parameters, sign-extended
+7       17                      active run-time parameters, sign-extended,
+                                ``GATE_RANGE`` and ``STEP_PERIOD`` as their
+                                used bits
 8       4                       status words
 9       8                       engine state
 ======  ======================  ===================================================
@@ -203,7 +207,8 @@ status  name       cause
 ======  =========  ======================================================
 0       OK         executed
 1       CHECKSUM   the sum of the packet was not zero
-2       LENGTH     length above 64, or wrong for the type
+2       LENGTH     length above 64, or wrong for the type, or a READ count
+                   of 0 or above 64
 3       ADDRESS    unknown type or target, or an address beyond the depth
 4       TIMEOUT    no word for 1,024 clk cycles inside a packet
 5       BUSY       a write that needs an idle engine, while running with

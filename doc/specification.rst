@@ -285,7 +285,10 @@ DAC word has been issued.
 The step-start cycle is cycle 0 of the step. The table gives the order of work
 at S = 4. The exact cycle of each event is fixed by the RTL and appears in
 the status word as ``step_cycles``, the count from the step-start cycle to the
-cycle in which ``dac_valid`` is high. It must not exceed 150.
+cycle in which ``dac_valid`` is high. It must not exceed 150. Note that a
+step whose DAC word comes in the cycle in which the next start is due holds
+that start by one cycle, so a steady 150-cycle period needs ``step_cycles``
+of at most 149.
 
 ================  ==================================  ======================
 cycles            top level                           each partition

@@ -424,11 +424,15 @@ class RotorEngine:
             source = self.table(target)
         elif target == 7:
             source = [value & MASK32 for value in self.parameters]
+            source[GATE_RANGE] = self.parameters[GATE_RANGE] & 0x7FFF
+            source[STEP_PERIOD] = self.parameters[STEP_PERIOD] & 0xFF
         elif target == 9:
             source = self.state_words()
         else:
             return STATUS_ADDRESS, []
-        if not 1 <= count <= 64 or start + count > len(source):
+        if not 1 <= count <= 64:
+            return STATUS_LENGTH, []
+        if start + count > len(source):
             return STATUS_ADDRESS, []
         return STATUS_OK, list(source[start:start + count])
 

@@ -9,6 +9,8 @@ module gate_driver #(
   input  longint      origin,
   input  longint      aligned_from,
   input  logic [47:0] counts,
+  input  logic        hold,
+  input  logic [5:0]  hold_levels,
   output longint      step,
   output logic [5:0]  gate_in
 );
@@ -38,22 +40,26 @@ module gate_driver #(
     end
   end
 
-  // Drive one centred pulse per phase and window
+  // Drive one centred pulse per phase and window, or fixed levels
   always @(negedge clk) begin
-    for (int p = 0; p < 3; p++) begin
-      automatic int on = (step < 0) ? WINDOW / 2 : int'(requested[p]);
-      automatic int lead;
-      automatic bit upper;
-      automatic bit lower;
+    if (hold) begin
+      gate_in <= hold_levels;
+    end else begin
+      for (int p = 0; p < 3; p++) begin
+        automatic int on = (step < 0) ? WINDOW / 2 : int'(requested[p]);
+        automatic int lead;
+        automatic bit upper;
+        automatic bit lower;
 
-      if (on > WINDOW) begin
-        on = WINDOW;
+        if (on > WINDOW) begin
+          on = WINDOW;
+        end
+        lead = (WINDOW - on) / 2;
+        upper = window_cycle >= lead && window_cycle < lead + on;
+        lower = on == 0 || window_cycle < lead - DEAD_TIME || window_cycle >= lead + on + DEAD_TIME;
+        gate_in[2*p] <= upper;
+        gate_in[2*p+1] <= lower;
       end
-      lead = (WINDOW - on) / 2;
-      upper = window_cycle >= lead && window_cycle < lead + on;
-      lower = on == 0 || window_cycle < lead - DEAD_TIME || window_cycle >= lead + on + DEAD_TIME;
-      gate_in[2*p] <= upper;
-      gate_in[2*p+1] <= lower;
     end
   end
 

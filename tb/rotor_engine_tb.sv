@@ -115,6 +115,8 @@ module rotor_engine_tb;
   longint      gate_step;
   logic [47:0] gate_counts;
   logic [47:0] gate_words [MAXIMUM_STEPS];
+  bit          gate_hold = 1'b0;
+  logic [5:0]  gate_hold_levels = 6'b101010;
   int          case_steps = 0;
 
   assign gate_counts = (gate_step >= 0 && gate_step < longint'(case_steps))
@@ -127,6 +129,8 @@ module rotor_engine_tb;
     .origin       (gate_origin),
     .aligned_from (gate_aligned_from),
     .counts       (gate_counts),
+    .hold         (gate_hold),
+    .hold_levels  (gate_hold_levels),
     .step         (gate_step),
     .gate_in      (gate_in)
   );
@@ -256,6 +260,7 @@ module rotor_engine_tb;
   // DAC words against the vectors
   bit     dac_expected = 1'b0;
   bit     dac_compare = 1'b0;
+  bit     dac_record = 1'b0;
   int     dac_spacing = STEP_PERIOD;
   int     dac_index = 0;
   int     dac_run_count = 0;
@@ -291,7 +296,11 @@ module rotor_engine_tb;
         dac_last_cycle <= cycle;
         dac_run_count <= dac_run_count + 1;
 
-        if (dac_compare && dac_index < dac_compare_limit && cycle - longint'(step_cycles) < dac_compare_before) begin
+        if (dac_record) begin
+          if (dac_index < MAXIMUM_STEPS) begin
+            dac_words[dac_index] <= dac_data;
+          end
+        end else if (dac_compare && dac_index < dac_compare_limit && cycle - longint'(step_cycles) < dac_compare_before) begin
           if (dac_index >= case_steps) begin
             fail($sformatf("DAC word %0d beyond the %0d steps of the case", dac_index, case_steps));
           end else if (dac_data !== dac_words[dac_index]) begin
@@ -669,8 +678,8 @@ module rotor_engine_tb;
     return vector_origin + longint'(step) * STEP_PERIOD;
   endfunction
 
-  // Stop inside the last step, then check the state and the status
-  task automatic finish_vectors(input bit print_figure);
+  // Stop inside the last step, then check or keep the state, and check the status
+  task automatic finish_vectors(input bit print_figure, input bit keep_state = 1'b0);
     logic [31:0] status [4];
     int          target_index = case_steps - 1;
 
@@ -700,7 +709,9 @@ module rotor_engine_tb;
 
     read_target(TARGET_STATE, 0, 8);
     for (int i = 0; i < 8 && i < reply_data.size(); i++) begin
-      if (reply_data[i] !== state_words[i]) begin
+      if (keep_state) begin
+        state_words[i] = reply_data[i];
+      end else if (reply_data[i] !== state_words[i]) begin
         fail($sformatf("state word %0d reads %h, expected %h", i, reply_data[i], state_words[i]));
       end
     end
@@ -732,6 +743,140 @@ module rotor_engine_tb;
     finish_vectors(print_figure);
   endtask
 
+  // Clamp a value to a signed width
+  function automatic longint clamp(input longint value, input int bits);
+    longint high = (64'sd1 <<< (bits - 1)) - 1;
+
+    if (value > high) begin
+      return high;
+    end
+    if (value < -high - 1) begin
+      return -high - 1;
+    end
+    return value;
+  endfunction
+
+  // Read a word as signed
+  function automatic longint signed32(input logic [31:0] word);
+    return longint'($signed(word));
+  endfunction
+
+  function automatic longint signed18(input logic [31:0] word);
+    return longint'($signed(word[17:0]));
+  endfunction
+
+  // Predict the DAC words and final state of a run whose rotor never carries current
+  // With no rotor flux the torque is zero, so only the stator and mechanical models move.
+  function automatic void predict_without_rotor(input int steps, input int window_step, input longint on_count [3],
+                                                input longint start_speed);
+    longint window = longint'(parameter_mirror[15][14:0]);
+    longint volt_seconds [2];
+    longint stator_flux [2] = '{0, 0};
+    longint current [2] = '{0, 0};
+    longint speed = start_speed;
+    logic [31:0] angle = 32'd0;
+
+    for (int n = 0; n < steps; n++) begin
+      longint phase [3];
+      longint drive [2];
+      longint emf [2];
+      longint raw [2];
+      longint saturated [2];
+      longint previous [2] = current;
+      longint magnitude = 0;
+      longint gain;
+      longint slot;
+      longint net_torque;
+      longint friction;
+
+      // Convert the latched window, which reads zero until the first one closes
+      for (int p = 0; p < 3; p++) begin
+        phase[p] = 2 * (n >= window_step ? on_count[p] : 0) - window;
+      end
+      drive[0] = clamp(2 * phase[0] - phase[1] - phase[2], 18);
+      drive[1] = clamp(phase[1] - phase[2], 18);
+      for (int c = 0; c < 2; c++) begin
+        volt_seconds[c] = clamp((signed32(parameter_mirror[9 + c]) * drive[c]) >>> 8, 32);
+      end
+
+      // Step the stator
+      for (int c = 0; c < 2; c++) begin
+        stator_flux[c] = clamp(stator_flux[c] + volt_seconds[c]
+                               - ((signed32(parameter_mirror[0]) * (previous[c] >>> 6)) >>> 12), 32);
+        emf[c] = clamp(stator_flux[c] + ((signed32(parameter_mirror[1 + 2 * c]) * (previous[0] >>> 6)
+                                          + signed32(parameter_mirror[2 + 2 * c]) * (previous[1] >>> 6)) >>> 8), 32);
+      end
+      for (int c = 0; c < 2; c++) begin
+        raw[c] = clamp((signed32(parameter_mirror[5 + 2 * c]) * clamp(emf[0] >>> 10, 18)
+                        + signed32(parameter_mirror[6 + 2 * c]) * clamp(emf[1] >>> 10, 18)) >>> 8, 24);
+        magnitude += clamp(stator_flux[c] < 0 ? -stator_flux[c] : stator_flux[c], 32);
+      end
+      gain = signed18(table_mirror[4][(magnitude >>> 16) > 255 ? 255 : int'(magnitude >>> 16)]);
+      slot = signed18(table_mirror[5][angle[31:24]]);
+      for (int c = 0; c < 2; c++) begin
+        saturated[c] = clamp((gain * raw[c]) >>> 16, 24);
+        current[c] = clamp((slot * saturated[c]) >>> 16, 24);
+      end
+
+      // Step the speed and angle
+      friction = (signed32(parameter_mirror[13]) * (speed >>> 14)) >>> 12;
+      net_torque = clamp(-signed32(parameter_mirror[12]) * 256 - friction, 32);
+      speed = clamp(speed + ((signed32(parameter_mirror[11]) * clamp(net_torque >>> 8, 18)) >>> 20), 32);
+      angle = angle + 32'((signed32(parameter_mirror[14]) * (speed >>> 14)) >>> 8);
+
+      dac_words[n] = {16'(clamp(current[0] >>> 8, 16)),
+                      16'(clamp((56756 * (current[1] >>> 6) - 32768 * (current[0] >>> 6)) >>> 18, 16)),
+                      16'(clamp(speed >>> 16, 16)),
+                      16'd0};
+    end
+
+    state_words = '{32'(current[0]), 32'(current[1]), 32'd0, 32'd0,
+                    32'(stator_flux[0]), 32'(stator_flux[1]), 32'(speed), angle};
+  endfunction
+
+  // Drive every stator and mechanical clamp with the rotor cut off
+  task automatic run_clamp_case();
+    localparam int CLAMP_STEPS = 245;
+    localparam int GATE_WINDOW = 16384;
+    localparam logic [31:0] START_SPEED = 32'h4000_0000;
+    logic [31:0] values [$];
+
+    note("main reset, then a braking run with no rotor drive and a 16384-cycle gate window");
+    dac_expected = 1'b0;
+    gate_aligned_from = 64'h7FFF_FFFF_FFFF_FFFF;
+    expected_error_replies = 0;
+    main_reset_pulse(RESET_NS);
+    wait_quiet();
+    host.clear_receives();
+    dac_index = 0;
+    dac_compared = 0;
+
+    // Zero the drive factor C, so the rotor currents stay at zero
+    payload = '{32'(FACTOR_WORDS - 2), 32'd0, 32'd0};
+    transact(WRITE_FACTORS, 4'(ALL_PARTITIONS));
+
+    // Set full gains, a negative alpha gain and full braking
+    values = '{32'd0, 32'd131071, -32'sd20000, 32'd30000, 32'd131071,
+               32'd131071, -32'sd9000, 32'd12000, 32'd131071,
+               -32'sd131072, 32'd131071, 32'd131071, 32'd131071, 32'd131071, 32'd4000,
+               32'(GATE_WINDOW), 32'(STEP_PERIOD)};
+    write_parameters(0, values);
+    payload = '{32'd6, START_SPEED};
+    transact(WRITE_STATE, 4'(TARGET_STATE));
+
+    // Hold the upper gates of phases a and b on and of phase c off
+    // The first window ends 34 cycles after step 109 starts, so step 110 is the first to see its counts.
+    gate_hold_levels = 6'b100101;
+    gate_hold = 1'b1;
+    predict_without_rotor(CLAMP_STEPS, GATE_WINDOW / STEP_PERIOD + 1, '{GATE_WINDOW, GATE_WINDOW, 0},
+                          signed32(START_SPEED));
+    case_steps = CLAMP_STEPS;
+    start_run();
+    learn_step_timing(1'b0);
+    finish_vectors(1'b0);
+    gate_hold = 1'b0;
+  endtask
+
   // Table loads, read-back, parameters and status
   task automatic test_config();
     logic [31:0] status [4];
@@ -739,6 +884,7 @@ module rotor_engine_tb;
     int          depth;
     int          start;
     int          count;
+    longint      base;
 
     load_case("workload");
     send_config();
@@ -811,6 +957,12 @@ module rotor_engine_tb;
     if (reply_data.size() == 2 && (reply_data[0] !== 32'h1234_5678 || reply_data[1] !== 32'h0BAD_CAFE)) begin
       fail($sformatf("speed and angle read %h %h", reply_data[0], reply_data[1]));
     end
+    payload = '{32'd6, 32'h0765_4321};
+    transact(WRITE_STATE, 4'(TARGET_STATE));
+    read_target(TARGET_STATE, 6, 2);
+    if (reply_data.size() == 2 && (reply_data[0] !== 32'h0765_4321 || reply_data[1] !== 32'h0BAD_CAFE)) begin
+      fail($sformatf("speed and angle read %h %h after a speed write alone", reply_data[0], reply_data[1]));
+    end
 
     // Check the status words and the error count
     note("status");
@@ -826,6 +978,53 @@ module rotor_engine_tb;
     if (status[3] !== 32'd2) begin
       fail($sformatf("status word 3 counts %0d error replies, expected 2", status[3]));
     end
+
+    // Keep replies waiting in the outbound FIFO until the parser stops taking words
+    note("requests while host_out_ready is low");
+    base = host.received_words;
+    host.hold_ready = 1'b1;
+
+    // Start with a reply of three words, so that a later reply header finds the FIFO full
+    payload = '{32'd2, 32'd1};
+    void'(queue_request(READ, 4'(TARGET_STATUS), STATUS_OK, 1));
+    repeat (4) begin
+      payload.delete();
+      void'(queue_request(STOP, 4'd0, STATUS_OK, 0));
+    end
+
+    // Queue table reads, status reads and STOP requests behind them
+    for (int i = 0; i < 4; i++) begin
+      payload = '{32'(100 * i), 32'd20};
+      void'(queue_request(READ, 4'd0, STATUS_OK, 20));
+      payload = '{32'd0, 32'd4};
+      void'(queue_request(READ, 4'(TARGET_STATUS), STATUS_OK, 4));
+      payload.delete();
+      void'(queue_request(STOP, 4'd0, STATUS_OK, 0));
+    end
+    wait_host(300);
+    if (host_in_ready !== 1'b0 || host.received_words != base) begin
+      fail($sformatf("host_in_ready %b and %0d reply words while replies are held",
+                     host_in_ready, host.received_words - base));
+    end
+
+    // Release the replies slowly and check them in order
+    host.hold_ready = 1'b0;
+    host.stall_percent = 80;
+    repeat (5) begin
+      collect_reply();
+    end
+    for (int i = 0; i < 4; i++) begin
+      collect_reply();
+      for (int k = 0; k < reply_data.size(); k++) begin
+        if (table_known[0][100 * i + k] && reply_data[k] !== table_mirror[0][100 * i + k]) begin
+          fail($sformatf("held reply: table 0 word %0d reads %h, expected %h", 100 * i + k,
+                         reply_data[k], table_mirror[0][100 * i + k]));
+        end
+      end
+      collect_reply();
+      collect_reply();
+    end
+    host.stall_percent = 0;
 
     // Read back while the engine runs
     note("read-back while running");
@@ -982,6 +1181,72 @@ module rotor_engine_tb;
       fail($sformatf("%0d DAC words after the second RUN, expected 25", dac_index));
     end
     note($sformatf("%0d DAC words compared after the reset", dac_compared));
+
+    compare_swapped_quadrants();
+  endtask
+
+  // Write each coupling table with the words of its neighbour in the pair 0 and 1, or 2 and 3
+  task automatic swap_quadrants();
+    logic [31:0] swapped [4][448];
+
+    for (int target = 0; target < 4; target++) begin
+      for (int a = 0; a < 448; a++) begin
+        swapped[target][a] = table_mirror[target ^ 1][a];
+      end
+    end
+    for (int target = 0; target < 4; target++) begin
+      for (int start = 0; start < 448; start += 56) begin
+        payload = '{32'(start)};
+        for (int a = start; a < start + 56; a++) begin
+          payload.push_back(swapped[target][a]);
+          table_mirror[target][a] = swapped[target][a];
+        end
+        void'(queue_request(WRITE_TABLE, 4'(target), STATUS_OK, 0));
+      end
+    end
+    collect_all();
+  endtask
+
+  // Run changed factors twice, the second time on swapped coupling tables
+  // Every partition solves the same way and the flux sum is exact, so the swap must change no
+  // DAC word and no state word. This also reaches factor bits that the case leaves at one value.
+  task automatic compare_swapped_quadrants();
+    localparam int SWAP_STEPS = 80;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      dac_expected = 1'b0;
+      gate_aligned_from = 64'h7FFF_FFFF_FFFF_FFFF;
+      main_reset_pulse(RESET_NS);
+      wait_quiet();
+      host.clear_receives();
+      dac_index = 0;
+      dac_compared = 0;
+
+      // Flip the low 12 bits of every factor that a sweep reads
+      if (pass == 0) begin
+        note("factors with their low bits flipped, reference run");
+        for (int start = 0; start < FACTOR_WORDS; start += 63) begin
+          payload = '{32'(start)};
+          for (int a = start; a < start + 63 && a < FACTOR_WORDS; a++) begin
+            payload.push_back(original_factor(a) == 0 ? 32'd0 : original_factor(a) ^ 32'h0000_0FFF);
+          end
+          void'(queue_request(WRITE_FACTORS, 4'(ALL_PARTITIONS), STATUS_OK, 0));
+        end
+        collect_all();
+      end else begin
+        note("coupling tables swapped between quadrants 0 and 1 and between 2 and 3");
+        swap_quadrants();
+      end
+
+      send_config(1'b1);
+      case_steps = SWAP_STEPS;
+      dac_record = pass == 0;
+      start_run();
+      learn_step_timing(1'b1);
+      finish_vectors(1'b0, pass == 0);
+      dac_record = 1'b0;
+    end
+    note($sformatf("%0d DAC words and the final state agree after the swap", dac_compared));
   endtask
 
   // Pulse the host reset, then access the link at once
@@ -1027,6 +1292,7 @@ module rotor_engine_tb;
     host_reset_pulse(10 * 16, -1);
     collect_reply();
     check_parameters("after the cut parameter packet");
+    commit_one_parameter("one parameter written after the cut parameter packet");
 
     // Cut a long reply
     wait_for_step(15);
@@ -1175,6 +1441,16 @@ module rotor_engine_tb;
     check_parameters("good packet");
   endtask
 
+  // Rewrite one parameter unchanged and check that no word of a failed parameter packet came with it
+  task automatic commit_one_parameter(input string when);
+    logic [31:0] values [$];
+
+    values = '{parameter_mirror[13]};
+    write_parameters(13, values);
+    wait_clk(STEP_PERIOD + 20);
+    check_parameters(when);
+  endtask
+
   // Check the time-out reply of a cut packet
   task automatic expect_timeout(input logic [3:0] kind, input int sent_words, input string what);
     logic [31:0] header;
@@ -1214,7 +1490,7 @@ module rotor_engine_tb;
       payload.push_back(parameter_mirror[i] + 32'd77);
     end
     expect_timeout(WRITE_PARAMS, 5, "parameter packet cut after 4 words");
-    good_packet();
+    commit_one_parameter("one parameter written after a parameter packet that timed out");
     payload = '{32'd0, 32'd17};
     expect_timeout(READ, 2, "read cut after its start address");
     good_packet();
@@ -1232,7 +1508,7 @@ module rotor_engine_tb;
     end
     void'(queue_request(WRITE_PARAMS, 4'd0, STATUS_CHECKSUM, 0, 32'h0000_0100));
     collect_reply();
-    good_packet();
+    commit_one_parameter("one parameter written after a parameter packet with a bad checksum");
     note("read with a bad checksum");
     payload = '{32'd0, 32'd17};
     void'(queue_request(READ, 4'(TARGET_PARAMETERS), STATUS_CHECKSUM, 0, 32'h8000_0000));
@@ -1379,6 +1655,7 @@ module rotor_engine_tb;
     end
     collect_reply();
     check_parameters("after a paused packet with a bad checksum");
+    commit_one_parameter("one parameter written after a paused packet with a bad checksum");
 
     payload.delete();
     transact(RUN, 4'd0);
@@ -1743,7 +2020,10 @@ module rotor_engine_tb;
       "stop_load": test_stop_load();
       "angle63": run_case("angle63", 1'b0);
       "overrun": test_overrun();
-      "saturation": run_case("saturation", 1'b0);
+      "saturation": begin
+        run_case("saturation", 1'b0);
+        run_clamp_case();
+      end
       "decay": run_case("decay", 1'b0);
       "vstep": run_case("vstep", 1'b0);
       default: fail($sformatf("unknown test %s", test_name));
