@@ -12,7 +12,7 @@ BAR_GROUP_RESULTS = build/bar_group/results/sky130hd/bar_group/base
 ROTOR_ENGINE_RESULTS = build/rotor_engine/results/sky130hd/rotor_engine/base
 
 .PHONY: all bar_group-synth bar_group-floorplan bar_group-global-place bar_group-place bar_group-cts bar_group-abstract
-.PHONY: rotor_engine-synth rotor_engine-floorplan rotor_engine-place rotor_engine-cts
+.PHONY: rotor_engine-netlist rotor_engine-synth rotor_engine-floorplan rotor_engine-place rotor_engine-cts
 .PHONY: sram-views check-floorplan check-floorplan-cases ci-flow
 
 all: rotor_engine-place
@@ -64,6 +64,11 @@ build/rotor_engine/views/%.lib: $(SRAM_LIB_DIR)/%.lib
 	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
 
 # Top level
+# The netlist alone needs no partition abstract, so CI can judge the top's constraints early.
+rotor_engine-netlist: sram-views
+	$(ROTOR_ENGINE) $(ROTOR_ENGINE_RESULTS)/1_2_yosys.v
+	cp $(ROTOR_ENGINE_RESULTS)/1_2_yosys.v build/rotor_engine/synth.v
+
 rotor_engine-synth: sram-views
 	$(ROTOR_ENGINE) synth
 	cp $(ROTOR_ENGINE_RESULTS)/1_2_yosys.v build/rotor_engine/synth.v

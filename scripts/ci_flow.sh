@@ -27,7 +27,7 @@ echo "ci-flow: early sign-off of bar_group"
 signoff run signoff/bar_group.toml --early $results/3_3_place_gp.odb --out build/flow/ci_early_bar
 
 echo "ci-flow: rotor_engine synthesis and early sign-off"
-make rotor_engine-synth
+make rotor_engine-netlist
 signoff run signoff/rotor_engine.toml --early build/rotor_engine/synth.v --out build/flow/ci_early_top
 
 echo "ci-flow: done"
