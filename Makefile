@@ -113,3 +113,8 @@ ci:
 .PHONY: pictures
 pictures:
 	scripts/layout_pictures.sh
+
+# Unit benches
+.PHONY: unit
+unit:
+	scripts/unit_tests.sh

@@ -31,6 +31,8 @@ flow_checks() {
 python_checks() {
   echo "ci: model and view tests"
   python3 -m pytest -q model/test_model.py tests/views/test_views.py
+  echo "ci: unit benches"
+  make unit
 }
 
 # Start the two long groups side by side

@@ -3,7 +3,7 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/unit_bar_group
+build=$root/${1:-build/unit/bar_group}
 rtl="rtl/bar_group_pkg.sv rtl/clock_gate.sv rtl/mac_unit.sv rtl/sweep_control.sv rtl/coupling_buffer.sv
      rtl/flux_accumulator.sv rtl/drive_history.sv rtl/factor_store.sv rtl/state_bank.sv rtl/bar_group.sv"
 cd "$root"
