@@ -19,7 +19,6 @@ module coupling_interp (
   logic        [5:0]  track;
   logic signed [15:0] lower_alpha;
   logic signed [15:0] lower_beta;
-  logic signed [16:0] difference_alpha;
   logic signed [16:0] difference_beta;
   logic signed [15:0] base_beta;
   logic signed [16:0] operand;
@@ -27,12 +26,13 @@ module coupling_interp (
   logic signed [21:0] partial_high;
   logic signed [21:0] partial_low;
   logic signed [15:0] partial_base;
-  logic signed [26:0] scaled;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        [26:0] scaled;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [15:0] result;
   logic signed [15:0] result_alpha;
 
   assign angle_index = angle_upper[15:10];
-  assign fraction    = angle_upper[9:0];
   assign next_index  = read_index + 4'd1;
 
   // Step through the fourteen reads
@@ -81,18 +81,27 @@ module coupling_interp (
   end
 
   // Take the differences to the upper word
+  // The alpha difference goes straight into the multiplier operand and the beta difference
+  // follows a cycle later, so that no select stands in front of the multiplier.
   always_ff @(posedge clk) begin
     if (track[2]) begin
-      difference_alpha <= 17'($signed(read_data[31:16])) - 17'(lower_alpha);
-      difference_beta  <= 17'($signed(read_data[15:0])) - 17'(lower_beta);
-      base_beta        <= lower_beta;
+      operand         <= 17'($signed(read_data[31:16])) - 17'(lower_alpha);
+      operand_base    <= lower_alpha;
+      difference_beta <= 17'($signed(read_data[15:0])) - 17'(lower_beta);
+      base_beta       <= lower_beta;
+    end else if (track[3]) begin
+      operand      <= difference_beta;
+      operand_base <= base_beta;
     end
   end
 
-  // Share one multiplier between the two axes
-  // The lower alpha word is still held when alpha enters, the beta word is kept a cycle longer.
-  assign operand      = track[3] ? difference_alpha : difference_beta;
-  assign operand_base = track[3] ? lower_alpha : base_beta;
+  // Hold the angle fraction
+  // The angle arrives from the mechanical model across the spine, so it is registered here before
+  // the multiplier. It only changes at the end of a step or while the engine is idle, long before
+  // the next multiply.
+  always_ff @(posedge clk) begin
+    fraction <= angle_upper[9:0];
+  end
 
   // Multiply by the angle fraction, first stage
   always_ff @(posedge clk) begin
@@ -102,9 +111,10 @@ module coupling_interp (
   end
 
   // Add the scaled difference to the lower word
+  // The lower word enters at bit 10 of the same sum, so that one carry chain forms the result.
   // The result lies between the two words, so it always fits 16 bits.
-  assign scaled = (27'(partial_high) <<< 5) + 27'(partial_low);
-  assign result = 16'(17'(partial_base) + 17'(scaled >>> 10));
+  assign scaled = (27'(partial_high) <<< 5) + 27'(partial_low) + (27'(partial_base) <<< 10);
+  assign result = scaled[25:10];
 
   always_ff @(posedge clk) begin
     if (track[4]) begin

@@ -82,14 +82,16 @@ module stator_model (
   logic        [2:0]  issued;
   logic        [2:0]  first;
   logic        [1:0]  shift;
-  logic signed [23:0] partial_top;
-  logic signed [23:0] partial_middle;
-  logic signed [23:0] partial_bottom;
-  logic signed [35:0] product_sum;
+  logic [18:0][35:0]  rows;
+  logic        [35:0] product_sum;
+  logic        [35:0] product_carry;
+  logic signed [35:0] product_total;
   logic signed [41:0] product;
   logic signed [42:0] accumulator;
-  logic signed [31:0] emf_alpha;
-  logic signed [31:0] emf_beta;
+  logic signed [33:0] flux_difference_alpha;
+  logic signed [33:0] flux_difference_beta;
+  logic signed [33:0] emf_alpha;
+  logic signed [33:0] emf_beta;
   logic signed [23:0] raw_alpha;
   logic signed [23:0] raw_beta;
   logic signed [23:0] saturated_alpha;
@@ -116,14 +118,38 @@ module stator_model (
     return value[42] ? 24'sh80_0000 : 24'sh7f_ffff;
   endfunction
 
+  // Take the EMF operand from the unsaturated sum
+  // Checking bits 33 to 27 gives the same operand as saturating to 32 bits first, so the
+  // saturation is left out of the EMF add.
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic signed [17:0] ope(input logic signed [31:0] value);
-    if (value[31:27] == 5'b00000 || value[31:27] == 5'b11111) begin
+  function automatic logic signed [17:0] ope(input logic signed [33:0] value);
+    if (value[33:27] == 7'h00 || value[33:27] == 7'h7f) begin
       return value[27:10];
     end
-    return value[31] ? 18'sh20000 : 18'sh1ffff;
+    return value[33] ? 18'sh20000 : 18'sh1ffff;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // Reduce 19 rows to two with 3:2 compressors
+  // Every level compresses rows 0 to 17 in groups of three and passes row 18 on. The rows left
+  // empty are zero and cost no logic, and six levels leave only rows 0 and 1.
+  function automatic logic [71:0] carry_save(input logic [18:0][35:0] rows_in);
+    logic [18:0][35:0] level;
+    logic [18:0][35:0] next;
+    level = rows_in;
+    for (int l = 0; l < 6; l++) begin
+      next = '0;
+      for (int j = 0; j < 6; j++) begin
+        next[2 * j]     = level[3 * j] ^ level[3 * j + 1] ^ level[3 * j + 2];
+        next[2 * j + 1] = ((level[3 * j] & level[3 * j + 1])
+                         | (level[3 * j] & level[3 * j + 2])
+                         | (level[3 * j + 1] & level[3 * j + 2])) << 1;
+      end
+      next[12] = level[18];
+      level    = next;
+    end
+    return {level[0], level[1]};
+  endfunction
 
   function automatic logic [31:0] magnitude(input logic signed [31:0] value);
     if (value == 32'sh8000_0000) begin
@@ -315,19 +341,29 @@ module stator_model (
     end
   end
 
+  // Form the partial product rows
+  // Each row is sign-extended to 36 bits and the sum is taken modulo 2^36, which holds the full
+  // signed product. The row of the sign bit of B is inverted, and its +1 is the last row.
+  always_comb begin
+    for (int i = 0; i < 17; i++) begin
+      rows[i] = operand_b[i] ? 36'(36'(operand_a) << i) : 36'd0;
+    end
+    rows[17] = operand_b[17] ? ~36'(36'(operand_a) << 17) : 36'd0;
+    rows[18] = 36'(operand_b[17]);
+  end
+
   // Multiply, first stage
-  // Operand B is split into three 6-bit digits, the top one signed, to keep this stage short.
+  // The rows are reduced to a sum and a carry word by six levels of full adders, so that no
+  // carry ripples in this stage.
   always_ff @(posedge clk) begin
-    partial_top    <= operand_a * 24'($signed(operand_b[17:12]));
-    partial_middle <= operand_a * 24'($signed({1'b0, operand_b[11:6]}));
-    partial_bottom <= operand_a * 24'($signed({1'b0, operand_b[5:0]}));
+    {product_sum, product_carry} <= carry_save(rows);
   end
 
   // Multiply, second stage, weighting the high part of a 24-bit factor
-  assign product_sum = (36'(partial_top) <<< 12) + (36'(partial_middle) <<< 6) + 36'(partial_bottom);
+  assign product_total = $signed(product_sum + product_carry);
 
   always_ff @(posedge clk) begin
-    product <= shift[1] ? (42'(product_sum) <<< 6) : 42'(product_sum);
+    product <= shift[1] ? (42'(product_total) <<< 6) : 42'(product_total);
   end
 
   // Accumulate
@@ -349,13 +385,24 @@ module stator_model (
     end
   end
 
+  // Subtract the rotor flux
+  // The rotor flux only changes late in the step, long after these slots.
+  always_ff @(posedge clk) begin
+    if (busy && slot == 5'd6) begin
+      flux_difference_beta <= 34'(stator_flux_beta) - 34'(rotor_flux_beta);
+    end
+    if (busy && slot == 5'd8) begin
+      flux_difference_alpha <= 34'(stator_flux_alpha) - 34'(rotor_flux_alpha);
+    end
+  end
+
   // Form the EMF terms
   always_ff @(posedge clk) begin
     if (busy && slot == 5'd7) begin
-      emf_beta <= sat32(34'(stator_flux_beta) - 34'(rotor_flux_beta) + 34'(accumulator >>> 8));
+      emf_beta <= flux_difference_beta + 34'(accumulator >>> 8);
     end
     if (busy && slot == 5'd9) begin
-      emf_alpha <= sat32(34'(stator_flux_alpha) - 34'(rotor_flux_alpha) + 34'(accumulator >>> 8));
+      emf_alpha <= flux_difference_alpha + 34'(accumulator >>> 8);
     end
   end
 

@@ -75,6 +75,14 @@ module mech_model_tb;
 
   always #5 clk = !clk;
 
+  // Step to 1 ns after the next rising edge
+  // Inputs are driven and outputs read away from the edge, because Verilator and Icarus order
+  // a testbench process against the registers of the same edge differently.
+  task automatic next_cycle();
+    @(posedge clk);
+    #1;
+  endtask
+
   initial begin
     string       folder;
     int          errors;
@@ -91,9 +99,9 @@ module mech_model_tb;
     $display("mech_model_tb: %0d steps from %s", STEPS, folder);
 
     errors = 0;
-    repeat (3) @(posedge clk);
+    repeat (3) next_cycle();
     rst_n <= 1'b1;
-    repeat (2) @(posedge clk);
+    repeat (2) next_cycle();
 
     for (int step = 0; step < STEPS; step++) begin
       {current_alpha, current_beta, flux_sum_alpha, flux_sum_beta, inv_j, t_load, friction,
@@ -103,31 +111,31 @@ module mech_model_tb;
       if (preset) begin
         state_data  <= preset_speed;
         speed_write <= 1'b1;
-        @(posedge clk);
+        next_cycle();
         speed_write <= 1'b0;
         state_data  <= preset_angle;
         angle_write <= 1'b1;
-        @(posedge clk);
+        next_cycle();
         angle_write <= 1'b0;
       end
 
       // Start the step, then deliver the currents and the flux sum
       step_start <= 1'b1;
-      @(posedge clk);
+      next_cycle();
       step_start <= 1'b0;
-      repeat (4) @(posedge clk);
+      repeat (4) next_cycle();
       current_valid <= 1'b1;
-      @(posedge clk);
+      next_cycle();
       current_valid <= 1'b0;
-      repeat (4) @(posedge clk);
+      repeat (4) next_cycle();
       flux_valid <= 1'b1;
-      @(posedge clk);
+      next_cycle();
       flux_valid <= 1'b0;
 
       // Wait for the DAC word
       cycles = 1;
       while (!dac_valid && cycles < 100) begin
-        @(posedge clk);
+        next_cycle();
         cycles++;
       end
       if (cycles != 12) begin
@@ -147,7 +155,7 @@ module mech_model_tb;
       if (step % 100 == 99) begin
         $display("mech_model_tb: %0d steps compared, %0d errors", step + 1, errors);
       end
-      repeat (3) @(posedge clk);
+      repeat (3) next_cycle();
     end
 
     if (errors == 0) begin

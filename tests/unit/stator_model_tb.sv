@@ -83,6 +83,14 @@ module stator_model_tb;
     slotting_word    <= slotting_stage;
   end
 
+  // Step to 1 ns after the next rising edge
+  // Inputs are driven and outputs read away from the edge, because Verilator and Icarus order
+  // a testbench process against the registers of the same edge differently.
+  task automatic next_cycle();
+    @(posedge clk);
+    #1;
+  endtask
+
   initial begin
     string folder;
     int    errors;
@@ -97,22 +105,22 @@ module stator_model_tb;
     $display("stator_model_tb: %0d steps from %s", STEPS, folder);
 
     errors = 0;
-    repeat (3) @(posedge clk);
+    repeat (3) next_cycle();
     rst_n <= 1'b1;
-    repeat (2) @(posedge clk);
+    repeat (2) next_cycle();
 
     for (int step = 0; step < STEPS; step++) begin
       // Apply the step inputs and start
       {rs_h, k00, k01, k10, k11, g00, g01, g10, g11, volt_seconds_alpha, volt_seconds_beta,
        rotor_flux_alpha, rotor_flux_beta, angle} = inputs[step];
       start <= 1'b1;
-      @(posedge clk);
+      next_cycle();
       start <= 1'b0;
 
       // Wait for the currents
       cycles = 1;
       while (!current_valid && cycles < 100) begin
-        @(posedge clk);
+        next_cycle();
         cycles++;
       end
       if (cycles != 29) begin
@@ -131,7 +139,7 @@ module stator_model_tb;
       if (step % 100 == 99) begin
         $display("stator_model_tb: %0d steps compared, %0d errors", step + 1, errors);
       end
-      repeat (4) @(posedge clk);
+      repeat (4) next_cycle();
     end
 
     if (errors == 0) begin
