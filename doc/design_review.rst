@@ -6,7 +6,7 @@ requirements and the plan alone. A second set of cases was raised later by
 reading the plan and the requirements again. Each row gives the failing case,
 its severity, the fix that the specification now carries (or the reason for
 none), and the test or run that covers it. The status column says what has
-been run on the design as it stands, with the commit in the README.
+been run on the design as it stands, with its commit.
 
 Bench runs are named by their ``+test=`` argument of the top-level testbench.
 Model tests are in ``model/test_model.py``.
@@ -32,7 +32,7 @@ First review
      - The partition solves for the increment and keeps 32-bit segment
        currents, with their 18 most significant bits as operands.
      - model test ``test_free_decay_follows_exponential``, bench run ``decay``
-     - see README
+     - passes at 884f515
    * - R2
      - The stator current misses the rotor's reply for a whole step, so a
        volt-second step gives 7% of the correct first-step change.
@@ -40,21 +40,21 @@ First review
      - The stator model solves with the transient inductance
        (L_s + K)^-1, with K loaded as parameters.
      - model test ``test_volt_second_step_gives_transient_current``, bench run ``vstep``
-     - see README
+     - passes at 884f515
    * - R3
      - The block pivots D_k were undefined, and D_k = T_k,k gives a wrong
        solution for two segments.
      - minor
      - The specification states D_k = T_k,k - T_k,k-1 D_k-1^-1 T_k-1,k.
      - model test ``test_factors_match_direct_solve`` (S = 4, 5, 6) and ``test_diagonal_pivots_are_caught``
-     - see README
+     - passes at 884f515
    * - R4
      - The 24-bit stator current does not fit an 18-bit operand.
      - minor
      - Each drive product uses two partial products, counted in phase D of
        the partition schedule.
      - bench run ``workload`` (``step_cycles``), bench run ``saturation``
-     - see README
+     - passes at 884f515
    * - R5
      - Some SRAM pins are not on the sides the plan first gave.
      - minor
@@ -69,33 +69,33 @@ First review
      - Either reset empties both FIFOs, through synchronized flags and a
        synchronous clear on the other side.
      - bench runs ``reset_min``, ``reset_main``, ``reset_host``
-     - see README
+     - passes at 884f515
    * - R7
      - A host reset or a truncated packet leaves the parser out of frame.
      - serious
      - Sync code, length, checksum, a 1,024-cycle quiet time-out with an
        error reply, and a host reset aborts the packet.
      - bench run ``packets``
-     - see README
+     - passes at 884f515
    * - R8
      - A load that follows a stop lands inside the running step.
      - serious
      - Tables and factors are written only while idle. A load after STOP
        waits for the step to end.
      - bench run ``stop_load``
-     - see README
+     - passes at 884f515
    * - R9
      - Angle index 63 reads the next bar's word.
      - minor
      - The upper point is {bar, (a + 1) mod 64}.
      - bench run ``angle63``
-     - see README
+     - passes at 884f515
    * - R10
      - An overrun starts the next step over the running one.
      - minor
      - The start is held until the step is done, and a sticky bit is set.
      - bench run ``overrun``
-     - see README
+     - passes at 884f515
    * - R11
      - The spine could not carry the north-south traffic.
      - serious
@@ -148,7 +148,7 @@ Second review
        block-tridiagonal resistance. The history pass takes two products per
        segment, so the step closes in 150 cycles only at S = 4.
      - model test ``test_constant_drive_spreads_by_conductance``
-     - see README
+     - passes at 884f515
    * - R16
      - A reset of one domain clears FIFO flops asynchronously inside the
        other domain's setup window.
@@ -158,7 +158,7 @@ Second review
        through three stages, so the flag is always seen first.
      - bench runs ``reset_min``, ``reset_main``, ``reset_host``; the
        crossing check after layout
-     - see README
+     - bench and unit bench pass at 884f515; crossing check not yet run
    * - R17
      - After a main reset, payload can be taken for a header, overwrite a
        kept table and hang the link.
@@ -167,7 +167,7 @@ Second review
        quiet for 1,024 cycles, and a packet in progress is aborted with
        TIMEOUT after 1,024 quiet cycles.
      - bench runs ``reset_main``, ``packets``
-     - see README
+     - passes at 884f515
    * - R18
      - Run-time parameters can take effect half-updated, or from a packet
        that is then rejected.
@@ -176,7 +176,7 @@ Second review
        checksum passes, and is discarded on an error, a time-out or a host
        reset.
      - bench runs ``packets``, ``reset_host``
-     - see README
+     - passes at 884f515
    * - R19
      - A load that arrives before the engine is idle is either lost or
        blocks the stop command.
@@ -184,4 +184,36 @@ Second review
      - After a STOP a load is held until the step is done. Without a STOP the
        load is consumed, discarded and answered with BUSY.
      - bench run ``stop_load``
-     - see README
+     - passes at 884f515
+
+Findings from the design work
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R20
+     - With C below 2^-7, couplings below 2 and G below 2, the loadable
+       machine has |K| of at most about 0.44 and L_s + K of at least 0.5, so
+       its leakage coefficient is at least about 0.5. A machine with the
+       review's 0.07 does not fit the formats.
+     - serious
+     - None yet. Three to four more bits of range in G, K and C would carry a
+       realistic machine. The factor program refuses factors that do not fit.
+     - model test ``test_oversized_factors_are_refused``
+     - open
+   * - R21
+     - In the model's own machine NL_k = -B_k and NU_k = A_k hold exactly,
+       so a swap of those factor addresses in the RTL would pass every
+       physical test case.
+     - minor
+     - The ``saturation`` case loads distinct synthetic factor words.
+     - bench run ``saturation``
+     - passes at 884f515

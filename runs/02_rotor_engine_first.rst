@@ -40,9 +40,4 @@ Run 5 has 38,318 cells (398,448 um2), 23,289 taps and 11 macros on a core of
 The spine is 250.1 um wide. Global placement diverged once and went back to a
 snapshot at an overflow of 0.218 (GPL-0324).
 
-.. image:: rotor_engine_place.png
-   :width: 400
-
-The picture shows the SRAM column on the west, the four partitions on the
-east, and the south band with ``gate_capture`` at the southwest corner and the
-two table SRAMs.
+The layout picture of the top is in the record of run 7.

@@ -76,6 +76,28 @@ has reached routing yet, so overflow and DRC counts are not available.
      - n/a
      - 398,448
      - `02_rotor_engine_first.rst <02_rotor_engine_first.rst>`_
+   * - 6
+     - rotor_engine
+     - between a01a4e7 and 884f515
+     - placement
+     - -0.063
+     - -0.081
+     - -0.276
+     - n/a
+     - n/a
+     - not kept
+     - `04_rotor_engine_pipelining.rst <04_rotor_engine_pipelining.rst>`_
+   * - 7
+     - rotor_engine
+     - 884f515
+     - placement
+     - -0.134
+     - -2.820
+     - -0.239
+     - n/a
+     - n/a
+     - 392,175
+     - `04_rotor_engine_pipelining.rst <04_rotor_engine_pipelining.rst>`_
 
 The segment count was chosen from synthesis and the bench, as
 `03_segment_count.rst <03_segment_count.rst>`_ records.
