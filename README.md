@@ -10,7 +10,7 @@ The figures below come from commit `884f515` (RTL and flow) and the runs named b
 | --- | --- | --- | --- |
 | model step | at most 150 cycles | 134 cycles (`step_cycles`) | bench, `+test=workload` |
 | bench runs | all pass, bit-exact to the model | 12 of 12 at the top, 6 of 6 for `bar_group` | `signoff run --only bench` |
-| mutants caught | 26 of 30 and 14 of 20 | MUTANTS | `signoff run --only mutants` |
+| mutants caught | 26 of 30 and 14 of 20 | top 27 of 30 and 17 of 20, `bar_group` 26 of 30 and 16 of 20 | `make ci` at 884f515 |
 | slow-corner setup at placement, `bar_group` | WNS no worse than -0.67 ns | -0.044 ns | runs/ run 2 (RTL 93f098e, unchanged since) |
 | slow-corner setup at placement, `rotor_engine` | WNS no worse than -0.67 ns | -0.134 ns | runs/ run 7 |
 | setup and hold after routing, both modes | no negative slack | not run | |
@@ -43,7 +43,7 @@ The project needs the installed `signoff` command, which is its sign-off. Only i
 make ci
 ```
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, the partition flow to global placement with its checks for unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies, `signoff run --early` on the placed partition and on the top's synthesized netlist, the floorplan and scan check with its bad cases, the model and view tests, and the unit benches (`make unit`: link, parser, sequencer, stator, mechanical, partition, a top smoke run and the Icarus four-state reset check). `.ci/run` installs pytest and calls it.
+It takes about 12 minutes. It runs `signoff run --only lock,design,bench,mutants` at both levels, the partition flow to global placement with its checks for unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies, `signoff run --early` on the placed partition and on the top's synthesized netlist, the floorplan and scan check with its bad cases, the model and view tests, and the unit benches (`make unit`: link, parser, sequencer, stator, mechanical, partition, a top smoke run and the Icarus four-state reset check). `.ci/run` installs pytest and calls it.
 
 ## Layout of the repository
 
