@@ -28,6 +28,7 @@
   "bench": {
     "top": "rotor_engine_tb",
     "files": [
+      "rtl/multiply_pkg.sv",
       "rtl/reset_sync.sv",
       "rtl/sync_cell.sv",
       "rtl/gray_pointer.sv",

@@ -1,6 +1,7 @@
 {
   "top": "rotor_engine",
   "files": [
+    "rtl/multiply_pkg.sv",
     "rtl/bar_group_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/mac_unit.sv",

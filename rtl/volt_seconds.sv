@@ -20,7 +20,6 @@ module volt_seconds (
   logic        [3:0]  stage;
   logic signed [17:0] operand_a;
   logic signed [17:0] operand_b;
-  logic [18:0][35:0]  rows;
   logic        [35:0] product_sum;
   logic        [35:0] product_carry;
   logic signed [35:0] product;
@@ -30,27 +29,6 @@ module volt_seconds (
       return value[17:0];
     end
     return value[19] ? 18'sh20000 : 18'sh1ffff;
-  endfunction
-
-  // Reduce 19 rows to two with 3:2 compressors
-  // Every level compresses rows 0 to 17 in groups of three and passes row 18 on. The rows left
-  // empty are zero and cost no logic, and six levels leave only rows 0 and 1.
-  function automatic logic [71:0] carry_save(input logic [18:0][35:0] rows_in);
-    logic [18:0][35:0] level;
-    logic [18:0][35:0] next;
-    level = rows_in;
-    for (int l = 0; l < 6; l++) begin
-      next = '0;
-      for (int j = 0; j < 6; j++) begin
-        next[2 * j]     = level[3 * j] ^ level[3 * j + 1] ^ level[3 * j + 2];
-        next[2 * j + 1] = ((level[3 * j] & level[3 * j + 1])
-                         | (level[3 * j] & level[3 * j + 2])
-                         | (level[3 * j + 1] & level[3 * j + 2])) << 1;
-      end
-      next[12] = level[18];
-      level    = next;
-    end
-    return {level[0], level[1]};
   endfunction
 
   assign on_a = on_counts[15:0];
@@ -83,22 +61,11 @@ module volt_seconds (
     operand_b <= counts_valid ? sat18(sum_alpha) : drive_beta;
   end
 
-  // Form the partial product rows
-  // Each row is sign-extended to 36 bits and the sum is taken modulo 2^36, which holds the full
-  // signed product. The row of the sign bit of B is inverted, and its +1 is the last row.
-  always_comb begin
-    for (int i = 0; i < 17; i++) begin
-      rows[i] = operand_b[i] ? 36'(36'(operand_a) << i) : 36'd0;
-    end
-    rows[17] = operand_b[17] ? ~36'(36'(operand_a) << 17) : 36'd0;
-    rows[18] = 36'(operand_b[17]);
-  end
-
   // Multiply, first stage
   // The rows are reduced to a sum and a carry word by six levels of full adders, so that no
   // carry ripples in this stage.
   always_ff @(posedge clk) begin
-    {product_sum, product_carry} <= carry_save(rows);
+    {product_sum, product_carry} <= multiply_pkg::carry_save(multiply_pkg::partial_rows(operand_a, operand_b));
   end
 
   // Multiply, second stage

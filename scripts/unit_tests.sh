@@ -25,10 +25,10 @@ cell_primitives=$kit/sky130_fd_sc_hd/verilog/primitives.v
 sram_512=$kit/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 sram_256=$kit/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
-# Top level sources, package first
-top_rtl=(rtl/bar_group_pkg.sv)
+# Top level sources, packages first
+top_rtl=(rtl/bar_group_pkg.sv rtl/multiply_pkg.sv)
 for file in rtl/*.sv; do
-  if [ "$file" != rtl/bar_group_pkg.sv ]; then
+  if [[ "$file" != *_pkg.sv ]]; then
     top_rtl+=("$file")
   fi
 done
@@ -109,7 +109,7 @@ bench_step_sequencer() {
 bench_stator_model() {
   echo "unit: stator_model: writing vectors"
   python3 tests/unit/top_golden.py "$out/stator_model/vectors" > "$out/stator_model/golden.log"
-  verilate stator_model -O0 --top-module stator_model_tb tests/unit/stator_model_tb.sv rtl/stator_model.sv
+  verilate stator_model -O0 --top-module stator_model_tb tests/unit/stator_model_tb.sv rtl/multiply_pkg.sv rtl/stator_model.sv
   echo "unit: stator_model: running"
   simulate "$out/stator_model/run.log" "stator_model_tb PASS" "$out/stator_model/obj/stator_model" \
     +vectors="$out/stator_model/vectors"
@@ -118,7 +118,7 @@ bench_stator_model() {
 bench_mech_model() {
   echo "unit: mech_model: writing vectors"
   python3 tests/unit/top_golden.py "$out/mech_model/vectors" > "$out/mech_model/golden.log"
-  verilate mech_model -O0 --top-module mech_model_tb tests/unit/mech_model_tb.sv rtl/mech_model.sv rtl/dac_output.sv
+  verilate mech_model -O0 --top-module mech_model_tb tests/unit/mech_model_tb.sv rtl/multiply_pkg.sv rtl/mech_model.sv rtl/dac_output.sv
   echo "unit: mech_model: running"
   simulate "$out/mech_model/run.log" "mech_model_tb PASS" "$out/mech_model/obj/mech_model" \
     +vectors="$out/mech_model/vectors"
