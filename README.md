@@ -4,7 +4,7 @@ The rotor engine is a deep-bar induction-machine rotor solver for a motor-emulat
 
 <img src="runs/rotor_engine_place.png" width="280" alt="Placed top level: SRAM column west, four partitions east, south band with the gate-capture macro and the table SRAMs">
 
-The figures below come from commit `884f515` (RTL and flow) and the runs named beside them. The block is **not signed off**: it has been placed at both levels, but clock trees, routing, GDS and the full `signoff` run have not been done.
+The figures below come from commit `884f515` (RTL and flow) and the runs named beside them. The later commit 3c1a7a4 only moves the multipliers' shared functions into a package, so the synthesized logic is the same; the placement was not rerun on it. The block is **not signed off**: it has been placed at both levels, but clock trees, routing, GDS and the full `signoff` run have not been done.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
