@@ -40,6 +40,42 @@ bar_group-route:
 bar_group-final:
 	$(BAR_GROUP) finish
 
+# Post-route repair
+# Each round copies the routed database, its SDC and parasitics into a variant of its own,
+# repairs them there, and finishes with the flow's own final report and GDS steps. The first
+# round moves the late factor word clock gates. The second only sizes cells and swaps pins,
+# because buffering on the first round's routes stopped with RSZ-0074. The repair runs on six
+# threads, beside a top run on eight.
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=6
+BAR_GROUP_ECO = $(ECO_ORFS) DESIGN_CONFIG=flow/bar_group/config.mk WORK_HOME=build/bar_group
+BAR_GROUP_ECO1 = build/bar_group/results/sky130hd/bar_group/eco1
+BAR_GROUP_FINAL = build/bar_group/results/sky130hd/bar_group/eco2
+ECO_SOURCES = flow/lib/route_eco.tcl flow/bar_group/setup.tcl flow/bar_group/clock_eco.tcl
+
+.PHONY: bar_group-eco
+bar_group-eco: $(BAR_GROUP_FINAL)/6_final.gds
+
+$(BAR_GROUP_ECO1)/6_1_fill.odb: $(BAR_GROUP_RESULTS)/6_final.odb $(ECO_SOURCES)
+	mkdir -p $(BAR_GROUP_ECO1)
+	for kind in odb sdc spef; do cp $(BAR_GROUP_RESULTS)/6_final.$$kind $(BAR_GROUP_ECO1)/6_0_routed.$$kind || exit 1; done
+	ECO_SETUP_TCL=flow/bar_group/setup.tcl ECO_EDIT_TCL=flow/bar_group/clock_eco.tcl ECO_SETUP_MARGIN=0.4 \
+	  $(BAR_GROUP_ECO) FLOW_VARIANT=eco1 run RUN_SCRIPT=flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $@
+
+$(BAR_GROUP_ECO1)/6_final.gds: $(BAR_GROUP_ECO1)/6_1_fill.odb
+	$(BAR_GROUP_ECO) FLOW_VARIANT=eco1 do-6_report do-gds
+
+$(BAR_GROUP_FINAL)/6_1_fill.odb: $(BAR_GROUP_ECO1)/6_final.gds $(ECO_SOURCES)
+	mkdir -p $(BAR_GROUP_FINAL)
+	for kind in odb spef; do cp $(BAR_GROUP_ECO1)/6_final.$$kind $(BAR_GROUP_FINAL)/6_0_routed.$$kind || exit 1; done
+	cp $(BAR_GROUP_ECO1)/6_1_fill.sdc $(BAR_GROUP_FINAL)/6_0_routed.sdc
+	ECO_SETUP_TCL=flow/bar_group/setup.tcl ECO_SETUP_MARGIN=0.4 ECO_TIMING_ARGS="-skip_buffering -skip_gate_cloning -skip_buffer_removal" \
+	  $(BAR_GROUP_ECO) FLOW_VARIANT=eco2 run RUN_SCRIPT=flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $@
+
+$(BAR_GROUP_FINAL)/6_final.gds: $(BAR_GROUP_FINAL)/6_1_fill.odb
+	$(BAR_GROUP_ECO) FLOW_VARIANT=eco2 do-6_report do-gds
+
 # Restart from a stage, for example make bar_group-clean_place
 bar_group-clean_%:
 	$(BAR_GROUP) clean_$*
@@ -47,15 +83,22 @@ bar_group-clean_%:
 # Partition abstract for the top, one corner per session
 # OpenROAD's abstract carries no antenna area, so each input pin gets the gate area of the
 # partition's port buffer, and the top's antenna repair sees the nets that end there.
-bar_group-abstract: build/bar_group/abstract/bar_group.lef
+# The views are written to a scratch folder and copied only where their content changed, so
+# that the top's flow is not run again for a partition whose abstract stays the same.
+bar_group-abstract: build/bar_group/abstract/views.done
 
-build/bar_group/abstract/bar_group.lef: $(BAR_GROUP_RESULTS)/6_final.odb flow/lib/views.tcl
-	mkdir -p build/bar_group/abstract
+build/bar_group/abstract/views.done: $(BAR_GROUP_FINAL)/6_final.gds flow/lib/views.tcl
+	rm -rf build/bar_group/abstract/new
+	mkdir -p build/bar_group/abstract/new
 	for corner in slow typical fast; do \
-	  VIEW_LEVEL=bar_group VIEW_CORNER=$$corner VIEW_DIR=build/bar_group/abstract \
+	  VIEW_LEVEL=bar_group VIEW_CORNER=$$corner VIEW_RESULTS=$(BAR_GROUP_FINAL) VIEW_DIR=build/bar_group/abstract/new \
 	    openroad -no_splash -exit -threads 2 flow/lib/views.tcl || exit 1; \
 	done
-	sed -i -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $@
+	sed -i -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' build/bar_group/abstract/new/bar_group.lef
+	for view in build/bar_group/abstract/new/*; do \
+	  cmp -s $$view build/bar_group/abstract/$$(basename $$view) || cp $$view build/bar_group/abstract/; \
+	done
+	touch $@
 
 $(BAR_GROUP_RESULTS)/6_final.odb:
 	$(BAR_GROUP) finish
@@ -115,9 +158,9 @@ handoff: bar_group-handoff rotor_engine-handoff
 bar_group-handoff: bar_group-abstract
 	mkdir -p build/handoff/bar_group
 	cp build/bar_group/abstract/bar_group.lef build/bar_group/abstract/bar_group_*.lib build/handoff/bar_group/
-	cp $(BAR_GROUP_RESULTS)/6_final.gds build/handoff/bar_group/bar_group.gds
-	cp $(BAR_GROUP_RESULTS)/6_final.v build/handoff/bar_group/bar_group.v
-	cp $(BAR_GROUP_RESULTS)/6_final.spef build/handoff/bar_group/bar_group.spef
+	cp $(BAR_GROUP_FINAL)/6_final.gds build/handoff/bar_group/bar_group.gds
+	cp $(BAR_GROUP_FINAL)/6_final.v build/handoff/bar_group/bar_group.v
+	cp $(BAR_GROUP_FINAL)/6_final.spef build/handoff/bar_group/bar_group.spef
 	cat constraints/bar_group_func_case.sdc constraints/bar_group_func.sdc > build/handoff/bar_group/bar_group.sdc
 
 rotor_engine-handoff: build/handoff/rotor_engine/rotor_engine.lef
@@ -129,7 +172,7 @@ rotor_engine-handoff: build/handoff/rotor_engine/rotor_engine.lef
 build/handoff/rotor_engine/rotor_engine.lef: $(ROTOR_ENGINE_RESULTS)/6_final.odb flow/lib/views.tcl
 	mkdir -p build/handoff/rotor_engine
 	for corner in slow typical fast; do \
-	  VIEW_LEVEL=rotor_engine VIEW_CORNER=$$corner VIEW_DIR=build/handoff/rotor_engine \
+	  VIEW_LEVEL=rotor_engine VIEW_CORNER=$$corner VIEW_RESULTS=$(ROTOR_ENGINE_RESULTS) VIEW_DIR=build/handoff/rotor_engine \
 	    openroad -no_splash -exit -threads 2 flow/lib/views.tcl || exit 1; \
 	done
 

@@ -436,28 +436,40 @@ region              contents
 ==================  ===========================================================
 partition column    ``u_bar_group0`` (north) to ``u_bar_group3``, all R0, at
                     the east edge of the core, 25 um apart, ports on their west
-                    edge
+                    edge, with no cells in the channels or in the north strip
+                    over them
 SRAM column         the four coupling SRAMs, R0, each level with its partition,
                     with a 30 um strip of rows on their west for the port 0
                     drivers
-spine               between the columns, 250 um wide: coupling interpolation,
+spine               between the columns, 530 um wide: coupling interpolation,
                     flux sum stages, stator broadcast, host link and parser at
                     the north end
 south band          480 um high: ``gate_capture`` at the southwest corner with
                     its 40 um halo, the gate interface and volt-seconds at the
                     halo edge, the two table SRAMs, the stator and mechanical
-                    models, the sequencer and the DAC output at the east end
+                    models, the sequencer and the DAC output at the east end,
+                    with no cells in the 20 um routing gaps under the table
+                    SRAMs
 ==================  ===========================================================
 
 The sizes follow from the first synthesis. The partition synthesized to
 275,790 um2 of cells, and scan flops add 37,240 um2, so a 50% start needs a
 core of 626,000 um2. As a 2:1 rectangle of whole sites and rows that is
 1,118.26 x 560.32 um (die 1,138.50 x 582.08 um). The top's core is then the
-SRAM column (30 + 683.10 um), the 250 um spine and the partition column
-(1,138.50 um) across, about 2,102 um, and four partitions with three 25 um
+SRAM column (30 + 683.10 um), the 530 um spine and the partition column
+(1,138.50 um) across, 2,381.88 um, and four partitions with three 25 um
 channels, a 20 um strip at the north edge for the host pins and the 480 um
-south band, about 2,905 um high. Both are larger than the plan's 975 x 490 um
-and 1,940 x 2,520 um, because the RTL is larger than its estimate.
+south band, 2,904.96 um high (die 2,402.12 x 2,926.72 um). Both are larger
+than the plan's 975 x 490 um and 1,940 x 2,520 um, because the RTL is larger
+than its estimate.
+
+The spine is wider than the plan's 250 um because the top's own logic sits in
+it and needs vertical tracks of its own besides the 220 nets that run its
+length. With 250 um the global route overflowed by 48,027, most of it on met2
+in the spine. Cells that the placer put in the channels between partitions
+and under the table SRAMs could leave only over a macro, so those areas are
+kept free by placement blockages (hard in the channels, soft under the SRAMs,
+where the pin drivers of the south edge stand).
 
 Met5 runs east and west, and only met5 crosses the SRAMs, the partitions and
 the macro (the core grid's met4 straps are cut back at every macro edge), so every north-south net of the top runs in the spine on met2 and

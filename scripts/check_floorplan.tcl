@@ -223,6 +223,17 @@ if {$level eq "rotor_engine"} {
       if {$channel < 0 || $channel > 25.0} {
         lappend faults "channel above u_bar_group$q is $channel um"
       }
+      set occupants 0
+      foreach inst $cells {
+        set box [$inst getBBox]
+        if {[$box xMax] > [$partition($q) xMin] && [$box yMin] >= [$partition($q) yMax]
+            && [$box yMax] <= [$partition([expr {$q - 1}]) yMin]} {
+          incr occupants
+        }
+      }
+      if {$occupants > 0} {
+        lappend faults "$occupants cells in the channel above u_bar_group$q"
+      }
     }
     set level_gap [expr {abs(([$coupling($q) yMin] + [$coupling($q) yMax]) - ([$partition($q) yMin] + [$partition($q) yMax])) / 2}]
     if {[microns $level_gap] > 30.0} {
@@ -233,10 +244,10 @@ if {$level eq "rotor_engine"} {
     }
   }
   set spine [microns [expr {[$partition(0) xMin] - [$coupling(0) xMax]}]]
-  if {$spine < 230.0 || $spine > 270.0} {
+  if {$spine < 510.0 || $spine > 550.0} {
     lappend faults "spine $spine um wide"
   }
-  judge columns [expr {[llength $faults] == 0}] [expr {[llength $faults] ? $faults : "partitions stacked east, SRAMs level with them, spine $spine um"}]
+  judge columns [expr {[llength $faults] == 0}] [expr {[llength $faults] ? $faults : "partitions stacked east with empty channels, SRAMs level with them, spine $spine um"}]
 
   # Gate capture and its halo
   set halo [ord::microns_to_dbu 40.0]

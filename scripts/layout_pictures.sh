@@ -13,7 +13,11 @@ database=$([ "$stage" = route ] && echo 6_final || echo 3_place)
 
 for level in ${PICTURE_LEVELS:-bar_group rotor_engine}; do
   echo "layout_pictures: $level at $database"
-  printf 'read_db %s\nwrite_def %s\n' build/$level/results/sky130hd/$level/base/$database.odb build/pictures/$level.def \
+  variant=base
+  if [ "$stage" = route ] && [ $level = bar_group ]; then
+    variant=eco2
+  fi
+  printf 'read_db %s\nwrite_def %s\n' build/$level/results/sky130hd/$level/$variant/$database.odb build/pictures/$level.def \
     > build/pictures/$level.tcl
   openroad -no_splash -exit build/pictures/$level.tcl > build/pictures/$level.log 2>&1
   lefs=$cell_lefs

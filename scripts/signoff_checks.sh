@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-bar_group_results=build/bar_group/results/sky130hd/bar_group/base
+bar_group_results=build/bar_group/results/sky130hd/bar_group/eco2
 top_results=build/rotor_engine/results/sky130hd/rotor_engine/base
 bar_group_odb=${BAR_GROUP_ODB:-$bar_group_results/6_final.odb}
 top_odb=${TOP_ODB:-$top_results/6_final.odb}

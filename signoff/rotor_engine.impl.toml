@@ -21,7 +21,7 @@ gds = "build/rotor_engine/results/sky130hd/rotor_engine/base/6_final.gds"
 [[macro]]
 name = "bar_group"
 lef = "build/bar_group/abstract/bar_group.lef"
-gds = "build/bar_group/results/sky130hd/bar_group/base/6_final.gds"
+gds = "build/bar_group/results/sky130hd/bar_group/eco2/6_final.gds"
 lib = { slow = "build/bar_group/abstract/bar_group_slow.lib", typical = "build/bar_group/abstract/bar_group_typical.lib", fast = "build/bar_group/abstract/bar_group_fast.lib" }
 
 # SRAM address and mask pins
@@ -89,34 +89,34 @@ driver = "sky130_fd_sc_hd__buf_4"
 # of each net is fed at both ends, 108.8 um apart along each edge.
 [power]
 sources.VDD = [
-  ["met5", 11.0, 38.08], ["met5", 2111.0, 38.08], ["met5", 11.0, 146.88], ["met5", 2111.0, 146.88],
-  ["met5", 11.0, 255.68], ["met5", 2111.0, 255.68], ["met5", 11.0, 364.48], ["met5", 2111.0, 364.48],
-  ["met5", 11.0, 473.28], ["met5", 2111.0, 473.28], ["met5", 11.0, 582.08], ["met5", 2111.0, 582.08],
-  ["met5", 11.0, 690.88], ["met5", 2111.0, 690.88], ["met5", 11.0, 799.68], ["met5", 2111.0, 799.68],
-  ["met5", 11.0, 908.48], ["met5", 2111.0, 908.48], ["met5", 11.0, 1017.28], ["met5", 2111.0, 1017.28],
-  ["met5", 11.0, 1126.08], ["met5", 2111.0, 1126.08], ["met5", 11.0, 1234.88], ["met5", 2111.0, 1234.88],
-  ["met5", 11.0, 1343.68], ["met5", 2111.0, 1343.68], ["met5", 11.0, 1452.48], ["met5", 2111.0, 1452.48],
-  ["met5", 11.0, 1561.28], ["met5", 2111.0, 1561.28], ["met5", 11.0, 1670.08], ["met5", 2111.0, 1670.08],
-  ["met5", 11.0, 1778.88], ["met5", 2111.0, 1778.88], ["met5", 11.0, 1887.68], ["met5", 2111.0, 1887.68],
-  ["met5", 11.0, 1996.48], ["met5", 2111.0, 1996.48], ["met5", 11.0, 2105.28], ["met5", 2111.0, 2105.28],
-  ["met5", 11.0, 2214.08], ["met5", 2111.0, 2214.08], ["met5", 11.0, 2322.88], ["met5", 2111.0, 2322.88],
-  ["met5", 11.0, 2431.68], ["met5", 2111.0, 2431.68], ["met5", 11.0, 2540.48], ["met5", 2111.0, 2540.48],
-  ["met5", 11.0, 2649.28], ["met5", 2111.0, 2649.28], ["met5", 11.0, 2758.08], ["met5", 2111.0, 2758.08],
-  ["met5", 11.0, 2866.88], ["met5", 2111.0, 2866.88]
+  ["met5", 11.0, 38.08], ["met5", 2391.0, 38.08], ["met5", 11.0, 146.88], ["met5", 2391.0, 146.88],
+  ["met5", 11.0, 255.68], ["met5", 2391.0, 255.68], ["met5", 11.0, 364.48], ["met5", 2391.0, 364.48],
+  ["met5", 11.0, 473.28], ["met5", 2391.0, 473.28], ["met5", 11.0, 582.08], ["met5", 2391.0, 582.08],
+  ["met5", 11.0, 690.88], ["met5", 2391.0, 690.88], ["met5", 11.0, 799.68], ["met5", 2391.0, 799.68],
+  ["met5", 11.0, 908.48], ["met5", 2391.0, 908.48], ["met5", 11.0, 1017.28], ["met5", 2391.0, 1017.28],
+  ["met5", 11.0, 1126.08], ["met5", 2391.0, 1126.08], ["met5", 11.0, 1234.88], ["met5", 2391.0, 1234.88],
+  ["met5", 11.0, 1343.68], ["met5", 2391.0, 1343.68], ["met5", 11.0, 1452.48], ["met5", 2391.0, 1452.48],
+  ["met5", 11.0, 1561.28], ["met5", 2391.0, 1561.28], ["met5", 11.0, 1670.08], ["met5", 2391.0, 1670.08],
+  ["met5", 11.0, 1778.88], ["met5", 2391.0, 1778.88], ["met5", 11.0, 1887.68], ["met5", 2391.0, 1887.68],
+  ["met5", 11.0, 1996.48], ["met5", 2391.0, 1996.48], ["met5", 11.0, 2105.28], ["met5", 2391.0, 2105.28],
+  ["met5", 11.0, 2214.08], ["met5", 2391.0, 2214.08], ["met5", 11.0, 2322.88], ["met5", 2391.0, 2322.88],
+  ["met5", 11.0, 2431.68], ["met5", 2391.0, 2431.68], ["met5", 11.0, 2540.48], ["met5", 2391.0, 2540.48],
+  ["met5", 11.0, 2649.28], ["met5", 2391.0, 2649.28], ["met5", 11.0, 2758.08], ["met5", 2391.0, 2758.08],
+  ["met5", 11.0, 2866.88], ["met5", 2391.0, 2866.88]
 ]
 sources.VSS = [
-  ["met5", 11.0, 24.48], ["met5", 2111.0, 24.48], ["met5", 11.0, 133.28], ["met5", 2111.0, 133.28],
-  ["met5", 11.0, 242.08], ["met5", 2111.0, 242.08], ["met5", 11.0, 350.88], ["met5", 2111.0, 350.88],
-  ["met5", 11.0, 459.68], ["met5", 2111.0, 459.68], ["met5", 11.0, 568.48], ["met5", 2111.0, 568.48],
-  ["met5", 11.0, 677.28], ["met5", 2111.0, 677.28], ["met5", 11.0, 786.08], ["met5", 2111.0, 786.08],
-  ["met5", 11.0, 894.88], ["met5", 2111.0, 894.88], ["met5", 11.0, 1003.68], ["met5", 2111.0, 1003.68],
-  ["met5", 11.0, 1112.48], ["met5", 2111.0, 1112.48], ["met5", 11.0, 1221.28], ["met5", 2111.0, 1221.28],
-  ["met5", 11.0, 1330.08], ["met5", 2111.0, 1330.08], ["met5", 11.0, 1438.88], ["met5", 2111.0, 1438.88],
-  ["met5", 11.0, 1547.68], ["met5", 2111.0, 1547.68], ["met5", 11.0, 1656.48], ["met5", 2111.0, 1656.48],
-  ["met5", 11.0, 1765.28], ["met5", 2111.0, 1765.28], ["met5", 11.0, 1874.08], ["met5", 2111.0, 1874.08],
-  ["met5", 11.0, 1982.88], ["met5", 2111.0, 1982.88], ["met5", 11.0, 2091.68], ["met5", 2111.0, 2091.68],
-  ["met5", 11.0, 2200.48], ["met5", 2111.0, 2200.48], ["met5", 11.0, 2309.28], ["met5", 2111.0, 2309.28],
-  ["met5", 11.0, 2418.08], ["met5", 2111.0, 2418.08], ["met5", 11.0, 2526.88], ["met5", 2111.0, 2526.88],
-  ["met5", 11.0, 2635.68], ["met5", 2111.0, 2635.68], ["met5", 11.0, 2744.48], ["met5", 2111.0, 2744.48],
-  ["met5", 11.0, 2853.28], ["met5", 2111.0, 2853.28]
+  ["met5", 11.0, 24.48], ["met5", 2391.0, 24.48], ["met5", 11.0, 133.28], ["met5", 2391.0, 133.28],
+  ["met5", 11.0, 242.08], ["met5", 2391.0, 242.08], ["met5", 11.0, 350.88], ["met5", 2391.0, 350.88],
+  ["met5", 11.0, 459.68], ["met5", 2391.0, 459.68], ["met5", 11.0, 568.48], ["met5", 2391.0, 568.48],
+  ["met5", 11.0, 677.28], ["met5", 2391.0, 677.28], ["met5", 11.0, 786.08], ["met5", 2391.0, 786.08],
+  ["met5", 11.0, 894.88], ["met5", 2391.0, 894.88], ["met5", 11.0, 1003.68], ["met5", 2391.0, 1003.68],
+  ["met5", 11.0, 1112.48], ["met5", 2391.0, 1112.48], ["met5", 11.0, 1221.28], ["met5", 2391.0, 1221.28],
+  ["met5", 11.0, 1330.08], ["met5", 2391.0, 1330.08], ["met5", 11.0, 1438.88], ["met5", 2391.0, 1438.88],
+  ["met5", 11.0, 1547.68], ["met5", 2391.0, 1547.68], ["met5", 11.0, 1656.48], ["met5", 2391.0, 1656.48],
+  ["met5", 11.0, 1765.28], ["met5", 2391.0, 1765.28], ["met5", 11.0, 1874.08], ["met5", 2391.0, 1874.08],
+  ["met5", 11.0, 1982.88], ["met5", 2391.0, 1982.88], ["met5", 11.0, 2091.68], ["met5", 2391.0, 2091.68],
+  ["met5", 11.0, 2200.48], ["met5", 2391.0, 2200.48], ["met5", 11.0, 2309.28], ["met5", 2391.0, 2309.28],
+  ["met5", 11.0, 2418.08], ["met5", 2391.0, 2418.08], ["met5", 11.0, 2526.88], ["met5", 2391.0, 2526.88],
+  ["met5", 11.0, 2635.68], ["met5", 2391.0, 2635.68], ["met5", 11.0, 2744.48], ["met5", 2391.0, 2744.48],
+  ["met5", 11.0, 2853.28], ["met5", 2391.0, 2853.28]
 ]

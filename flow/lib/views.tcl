@@ -19,7 +19,7 @@ if {$level eq "rotor_engine"} {
 }
 
 # Read the routed level and its extracted parasitics
-set results build/$level/results/sky130hd/$level/base
+set results $::env(VIEW_RESULTS)
 read_db $results/6_final.odb
 read_spef $results/6_final.spef
 

@@ -47,11 +47,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 11000
 export ADDER_MAP_FILE =
 
 # Floorplan
-# Four partitions of 1,138.50 x 582.08 um in a column with 25 um channels, a spine of 250 um,
+# Four partitions of 1,138.50 x 582.08 um in a column with 25 um channels, a spine of 530 um,
 # the coupling SRAMs (683.10 um wide) with a 30 um strip of rows on their west, and a south band
-# of 480 um. A 20 um strip along the north edge leads the host pins into the spine.
-export DIE_AREA = 0 0 2121.98 2926.72
-export CORE_AREA = 10.12 10.88 2111.86 2915.84
+# of 480 um. A 20 um strip along the north edge leads the host pins into the spine. A 250 um
+# spine overflowed in global route by 48,027, mostly on met2.
+export DIE_AREA = 0 0 2402.12 2926.72
+export CORE_AREA = 10.12 10.88 2392.00 2915.84
 export FOOTPRINT_TCL = flow/rotor_engine/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/lib/scan.tcl
 export SCAN_CHAINS = clk:8 clk:9 clk:10 host_clk:11

@@ -72,6 +72,15 @@ foreach entry [lsort -index 0 $coupling_rams] {
 }
 utl::info FLW 931 [format "Spine %.1f um wide" [expr {$spine_east - $spine_west}]]
 
+# Keep the channels between partitions and the north strip over them free of cells
+# The placer put some 1,700 cells there, and their nets could then only cross the partitions.
+for {set quadrant 0} {$quadrant < 3} {incr quadrant} {
+  set channel_north $partition_y($quadrant)
+  set channel_south [expr {$partition_y([expr {$quadrant + 1}]) + $partition_height}]
+  create_blockage -region [list $spine_east $channel_south $core_east $channel_north]
+}
+create_blockage -region [list $spine_east [expr {$partition_y(0) + $partition_height}] $core_east $core_north]
+
 # Gate capture at the southwest corner, next to the gate pads
 place_fixed_macro [$gate_capture getName] $core_west $core_south R0
 
@@ -92,6 +101,15 @@ foreach entry [lsort -index 0 $table_rams] {
   set x [expr {$x + [ord::dbu_to_microns [[$inst getMaster] getWidth]] + 60.0}]
 }
 set table_east [expr {$x - 60.0}]
+
+# Keep the placer out of the routing gaps under the table SRAMs
+# Cells placed in a gap can leave it only over the SRAM. The blockages are soft, so that the
+# pin drivers of the south edge can still be legalized there.
+foreach entry $table_rams {
+  set box [[lindex $entry 1] getBBox]
+  create_blockage -soft -region [list [ord::dbu_to_microns [$box xMin]] $core_south \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]]
+}
 
 # Host link on the north edge, over the spine
 constrain_pin_group top [expr {($spine_west + 10.0) / $die_width}] [expr {($spine_east - 10.0) / $die_width}] \
