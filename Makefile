@@ -3,10 +3,11 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-# Every ORFS run uses eight threads, so that runs repeat exactly
+# Every ORFS run uses a fixed thread count, so that runs repeat exactly: eight for the
+# partition, six for the top and for the repair rounds
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=8
 BAR_GROUP = $(ORFS) DESIGN_CONFIG=flow/bar_group/config.mk WORK_HOME=build/bar_group
-ROTOR_ENGINE = $(ORFS) DESIGN_CONFIG=flow/rotor_engine/config.mk WORK_HOME=build/rotor_engine
+ROTOR_ENGINE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=6 DESIGN_CONFIG=flow/rotor_engine/config.mk WORK_HOME=build/rotor_engine
 
 BAR_GROUP_RESULTS = build/bar_group/results/sky130hd/bar_group/base
 ROTOR_ENGINE_RESULTS = build/rotor_engine/results/sky130hd/rotor_engine/base
@@ -194,6 +195,8 @@ check-floorplan-cases:
 	  $(CHECK) 2>&1 | grep "FAIL routing_layers"
 	CHECK_LEVEL=rotor_engine CHECK_ODB=$(ROTOR_ENGINE_RESULTS)/3_place.odb CHECK_CONFIG=flow/rotor_engine/config.mk \
 	  CHECK_CASE=tests/cases/floorplan_bad_halo.tcl $(CHECK) 2>&1 | grep "FAIL macro_halo"
+	CHECK_LEVEL=rotor_engine CHECK_ODB=$(ROTOR_ENGINE_RESULTS)/3_place.odb CHECK_CONFIG=flow/rotor_engine/config.mk \
+	  CHECK_CASE=tests/cases/floorplan_bad_channel.tcl $(CHECK) 2>&1 | grep "FAIL columns"
 
 ci-flow:
 	scripts/ci_flow.sh

@@ -48,17 +48,17 @@ set_output_delay {*}$clk_arrival -max 6.0 $dac_outputs
 set_output_delay {*}$clk_arrival -min 0.0 $dac_outputs
 
 # Test ports, south edge
-# They carry nothing in this mode. Zero delays keep the chain ends and the scan enable timed
+# They carry nothing in this mode. Delays of 1 ns keep the chain ends and the scan enable timed
 # without binding the functional repair, and the shift mode holds them to the tester's budgets.
 set test_clk_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set test_clk_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
-set_input_delay {*}$clk_arrival -max 0.0 $test_clk_inputs
+set_input_delay {*}$clk_arrival -max 1.0 $test_clk_inputs
 set_input_delay {*}$clk_arrival -min 0.0 $test_clk_inputs
-set_output_delay {*}$clk_arrival -max 0.0 $test_clk_outputs
+set_output_delay {*}$clk_arrival -max 1.0 $test_clk_outputs
 set_output_delay {*}$clk_arrival -min 0.0 $test_clk_outputs
-set_input_delay {*}$host_arrival -max 0.0 [get_ports {scan_in[11]}]
+set_input_delay {*}$host_arrival -max 1.0 [get_ports {scan_in[11]}]
 set_input_delay {*}$host_arrival -min 0.0 [get_ports {scan_in[11]}]
-set_output_delay {*}$host_arrival -max 0.0 [get_ports {scan_out[11]}]
+set_output_delay {*}$host_arrival -max 1.0 [get_ports {scan_out[11]}]
 set_output_delay {*}$host_arrival -min 0.0 [get_ports {scan_out[11]}]
 
 # Asynchronous resets

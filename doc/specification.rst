@@ -444,7 +444,7 @@ SRAM column         the four coupling SRAMs, R0, each level with its partition,
 spine               between the columns, 530 um wide: coupling interpolation,
                     flux sum stages, stator broadcast, host link and parser at
                     the north end
-south band          480 um high: ``gate_capture`` at the southwest corner with
+south band          600 um high: ``gate_capture`` at the southwest corner with
                     its 40 um halo, the gate interface and volt-seconds at the
                     halo edge, the two table SRAMs, the stator and mechanical
                     models, the sequencer and the DAC output at the east end,
@@ -458,8 +458,8 @@ core of 626,000 um2. As a 2:1 rectangle of whole sites and rows that is
 1,118.26 x 560.32 um (die 1,138.50 x 582.08 um). The top's core is then the
 SRAM column (30 + 683.10 um), the 530 um spine and the partition column
 (1,138.50 um) across, 2,381.88 um, and four partitions with three 25 um
-channels, a 20 um strip at the north edge for the host pins and the 480 um
-south band, 2,904.96 um high (die 2,402.12 x 2,926.72 um). Both are larger
+channels, a 20 um strip at the north edge for the host pins and the 600 um
+south band, 3,024.64 um high (die 2,402.12 x 3,046.40 um). Both are larger
 than the plan's 975 x 490 um and 1,940 x 2,520 um, because the RTL is larger
 than its estimate.
 
@@ -470,6 +470,13 @@ in the spine. Cells that the placer put in the channels between partitions
 and under the table SRAMs could leave only over a macro, so those areas are
 kept free by placement blockages (hard in the channels, soft under the SRAMs,
 where the pin drivers of the south edge stand).
+
+The south band is taller than the plan's 480 um for a similar reason. The
+table SRAMs fill 418 um of it from the south edge, and every net between the
+spine and the band's east end (stator currents, flux sums, the configuration
+bus, the DAC word) passes between the slotting SRAM and the lowest partition.
+With 480 um that gap was 64 um high, and global route overflowed there and
+over the partition beside it. At 600 um it is 182 um high.
 
 Met5 runs east and west, and only met5 crosses the SRAMs, the partitions and
 the macro (the core grid's met4 straps are cut back at every macro edge), so every north-south net of the top runs in the spine on met2 and

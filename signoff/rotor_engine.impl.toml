@@ -64,12 +64,13 @@ from = ["rst_n", "host_rst_n"]
 reason = "scan mode bypasses reset_sync, and the tester holds both resets steady while it shifts"
 
 # Test ports in the functional mode
-# They carry nothing while the engine runs, and keep the DAC budget so that every chain end stays timed.
+# They carry nothing while the engine runs. Budgets of 1 ns keep every chain end timed without
+# binding the functional repair; the shift mode holds them to the tester's budgets.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 6.0]
-output_ns = [0.0, 6.0]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
@@ -102,7 +103,7 @@ sources.VDD = [
   ["met5", 11.0, 2214.08], ["met5", 2391.0, 2214.08], ["met5", 11.0, 2322.88], ["met5", 2391.0, 2322.88],
   ["met5", 11.0, 2431.68], ["met5", 2391.0, 2431.68], ["met5", 11.0, 2540.48], ["met5", 2391.0, 2540.48],
   ["met5", 11.0, 2649.28], ["met5", 2391.0, 2649.28], ["met5", 11.0, 2758.08], ["met5", 2391.0, 2758.08],
-  ["met5", 11.0, 2866.88], ["met5", 2391.0, 2866.88]
+  ["met5", 11.0, 2866.88], ["met5", 2391.0, 2866.88], ["met5", 11.0, 2975.68], ["met5", 2391.0, 2975.68]
 ]
 sources.VSS = [
   ["met5", 11.0, 24.48], ["met5", 2391.0, 24.48], ["met5", 11.0, 133.28], ["met5", 2391.0, 133.28],
@@ -118,5 +119,5 @@ sources.VSS = [
   ["met5", 11.0, 2200.48], ["met5", 2391.0, 2200.48], ["met5", 11.0, 2309.28], ["met5", 2391.0, 2309.28],
   ["met5", 11.0, 2418.08], ["met5", 2391.0, 2418.08], ["met5", 11.0, 2526.88], ["met5", 2391.0, 2526.88],
   ["met5", 11.0, 2635.68], ["met5", 2391.0, 2635.68], ["met5", 11.0, 2744.48], ["met5", 2391.0, 2744.48],
-  ["met5", 11.0, 2853.28], ["met5", 2391.0, 2853.28]
+  ["met5", 11.0, 2853.28], ["met5", 2391.0, 2853.28], ["met5", 11.0, 2962.08], ["met5", 2391.0, 2962.08]
 ]

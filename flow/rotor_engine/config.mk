@@ -49,10 +49,11 @@ export ADDER_MAP_FILE =
 # Floorplan
 # Four partitions of 1,138.50 x 582.08 um in a column with 25 um channels, a spine of 530 um,
 # the coupling SRAMs (683.10 um wide) with a 30 um strip of rows on their west, and a south band
-# of 480 um. A 20 um strip along the north edge leads the host pins into the spine. A 250 um
-# spine overflowed in global route by 48,027, mostly on met2.
-export DIE_AREA = 0 0 2402.12 2926.72
-export CORE_AREA = 10.12 10.88 2392.00 2915.84
+# of 600 um. A 20 um strip along the north edge leads the host pins into the spine. A 250 um
+# spine overflowed in global route by 48,027, mostly on met2, and a 480 um band left only 64 um
+# above the table SRAMs for every net between the spine and the band's east end.
+export DIE_AREA = 0 0 2402.12 3046.40
+export CORE_AREA = 10.12 10.88 2392.00 3035.52
 export FOOTPRINT_TCL = flow/rotor_engine/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/lib/scan.tcl
 export SCAN_CHAINS = clk:8 clk:9 clk:10 host_clk:11

@@ -92,15 +92,17 @@ set capture_north [expr {$core_south + [ord::dbu_to_microns [[$gate_capture getM
 create_blockage -region [list $core_west $core_south [expr {$capture_east + $halo}] [expr {$capture_north + $halo}]]
 
 # Table SRAMs in the south band, east of the halo
-# Each keeps a 20 um routing gap on its south side for clk0 and addr1[7:4], and 60 um between
-# them for their west and east pins.
+# Each keeps a 20 um routing gap on its south side for clk0 and addr1[7:4]. The first stands
+# 60 um from the halo, and the two stand 100 um apart, where the drivers of both SRAMs' facing
+# pins meet. With 60 um between them global route overflowed there.
+set table_gap 100.0
 set x [expr {$capture_east + $halo + 60.0}]
 foreach entry [lsort -index 0 $table_rams] {
   lassign $entry name inst
   place_fixed_macro $name $x [expr {$core_south + 20.0}] R0
-  set x [expr {$x + [ord::dbu_to_microns [[$inst getMaster] getWidth]] + 60.0}]
+  set x [expr {$x + [ord::dbu_to_microns [[$inst getMaster] getWidth]] + $table_gap}]
 }
-set table_east [expr {$x - 60.0}]
+set table_east [expr {$x - $table_gap}]
 
 # Keep the placer out of the routing gaps under the table SRAMs
 # Cells placed in a gap can leave it only over the SRAM. The blockages are soft, so that the
