@@ -72,8 +72,12 @@ set_false_path -hold -from [get_ports {rst_n host_rst_n}]
 
 # Crossings between clk and host_clk
 # Chains stay in one domain, so only the host link crosses, through sync_cell as in the functional mode.
-# Bound every crossing to 13.333 ns without clock latency, and drop its hold check.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks host_clk]
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks host_clk]
-set_false_path -hold -from [get_clocks host_clk] -to [get_clocks clk]
+# Bound every crossing between registers to 13.333 ns without clock latency, and drop its hold
+# check. Port paths keep the 40 ns period of the tester's clocks: a 16 ns port budget cannot fit
+# inside the 13.333 ns bound, and scan_en, timed on clk, also enables the host_clk chain.
+set clk_registers [all_registers -clock clk]
+set host_registers [all_registers -clock host_clk]
+set_max_delay 13.333 -ignore_clock_latency -from $clk_registers -to $host_registers
+set_max_delay 13.333 -ignore_clock_latency -from $host_registers -to $clk_registers
+set_false_path -hold -from $clk_registers -to $host_registers
+set_false_path -hold -from $host_registers -to $clk_registers

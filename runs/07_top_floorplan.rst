@@ -52,5 +52,51 @@ bottom of ``u_bar_group3`` (y = 492 um), and over the partition beside it.
 Every net between the spine and the east end of the south band (stator
 currents, flux sums, the configuration bus, the DAC word) passes through that
 gap, about 250 nets against about 200 horizontal tracks. The run was stopped
-in the repair after global route. Run 18 makes the south band 600 um high, so
-that the gap is 182 um, with the die 3,046.40 um high.
+in the repair after global route.
+
+Run 19 made the south band 600 um high, so that the gap is 182 um, with the
+die 3,046.40 um high. The overflow fell to 786, all of it in GCells of no
+capacity at the edges of the two table SRAMs, where the drivers of the
+saturation SRAM's east pins and the slotting SRAM's west pins share a 60 um
+gap:
+
+::
+
+   Total          1930562        403798           20.92%             5 /  5 / 786
+
+   net22140   wire22140/A  buf_4  894.7 190.4   (in the gap)
+              wire22141/X  buf_2  724.0  24.5   (under the saturation SRAM)
+
+Run 19 was stopped in the repair after global route. Run 20 puts the table
+SRAMs 100 um apart and routed globally without overflow:
+
+::
+
+   [INFO FLW-0920] 3_place: slow setup WNS -0.041 ns TNS -0.390 ns, fast hold WNS -0.627 ns
+   [INFO FLW-0920] 4_cts: slow setup WNS 0.023 ns TNS 0.000 ns, fast hold WNS 0.052 ns
+   Total          1932096        396590           20.53%             0 /  0 /  0
+
+``rotor_engine_congestion_grt.png`` is its GCell usage (green under half of
+the tracks, yellow 80%, red full, macros grey). The top's logic gathers at
+the south end of the spine, over the stator and mechanical models, where
+met2 and met4 are fullest.
+
+==========================  ============  ===========  ===========
+run                         die (um)      tree WNS     overflow
+==========================  ============  ===========  ===========
+15, 250 um spine            2,122 x 2,927 -0.912 [1]_  48,027
+16, 530 um spine            2,402 x 2,927 -1.322 [2]_  6,248
+17, channels kept free      2,402 x 2,927 +0.001       8,993
+19, 600 um band             2,402 x 3,046 -0.044       786
+20, table SRAMs 100 um      2,402 x 3,046 +0.023       0
+==========================  ============  ===========  ===========
+
+.. [1] a trial with the functional case analysis, on placement estimates
+.. [2] the flow's own figure, with the scan enable at a 6 ns budget
+
+Runs 19 and 20 were placed with the functional SDC's test port delays at
+0 ns; from the clock tree on they read the committed 1 ns. The two differ
+only on the scan ports, which the functional sign-off mode holds by case
+analysis. The stages up to global route of run 20 were then marked as
+current for make, so a rebuild from a clean checkout repeats run 20 with 1 ns
+throughout and need not match it cell for cell.

@@ -8,7 +8,7 @@ flow's own report with ideal clocks; after the tree from the flow's report
 with propagated clocks; for routed runs from the functional mode of a full
 ``signoff run`` on extracted parasitics. Area is the standard-cell area
 without taps (for routed runs, signoff's cell area). Runs 1 to 7 used four
-threads, later runs eight.
+threads, runs 8 to 17 eight; from run 18 on the repair rounds and the top use six.
 
 .. list-table::
    :header-rows: 1
@@ -200,8 +200,30 @@ threads, later runs eight.
      - n/a
      - n/a
      - `06_top_clock_tree.rst <06_top_clock_tree.rst>`_
+   * - 17
+     - rotor_engine
+     - 662573c
+     - global route, stopped
+     - +0.001 (tree)
+     - 0.000
+     - +0.049
+     - 8,993
+     - n/a
+     - n/a
+     - `07_top_floorplan.rst <07_top_floorplan.rst>`_
+   * - 18
+     - bar_group
+     - 662573c
+     - two ECO rounds on run 12, sign-off
+     - +0.035
+     - 0.000
+     - +0.033
+     - 0
+     - 0
+     - 345,739
+     - `08_partition_eco.rst <08_partition_eco.rst>`_
 
-``signoff.csv`` holds the main figures of partition run 12. It is written by
+``signoff.csv`` holds the main figures of partition run 18. It is written by
 ``signoff run signoff/bar_group.toml --record`` and read by the check
 ``record`` of later runs.
 

@@ -37,9 +37,10 @@ reason = "gate_in goes straight from the pads to the gate_capture macro, which s
 # Host link crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_host_link/u_inbound/u_write_pointer/gray", "u_host_link/u_inbound/u_read_pointer/gray", "u_host_link/u_outbound/u_write_pointer/gray", "u_host_link/u_outbound/u_read_pointer/gray"]
+from = ["u_host_link/u_inbound/u_write_pointer/gray", "u_host_link/u_inbound/u_read_pointer/gray", "u_host_link/u_outbound/u_write_pointer/gray", "u_host_link/u_outbound/u_read_pointer/gray",
+        "u_host_link/u_inbound/u_write_pointer/binary[3]", "u_host_link/u_inbound/u_read_pointer/binary[3]", "u_host_link/u_outbound/u_write_pointer/binary[3]", "u_host_link/u_outbound/u_read_pointer/binary[3]"]
 stages = 3
-reason = "Gray-coded FIFO pointers, registered before they cross, through three-stage sync_cell"
+reason = "Gray-coded FIFO pointers, registered before they cross, through three-stage sync_cell; the top bit of a Gray count equals that of its binary count, so synthesis keeps one register for both and the binary one crosses"
 
 [[crossing]]
 scheme = "synchroniser"

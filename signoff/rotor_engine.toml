@@ -1,6 +1,9 @@
 include = ["signoff/rotor_engine.limits.toml", "signoff/rotor_engine.impl.toml"]
 design = "designs/rotor_engine.json"
 
+# Give every tool four times its time-out, for a die of 7.3 mm2 with four partitions flattened
+patience = 4
+
 # Coupling and table SRAMs
 # The LEFs are the flow's run-time copies, which add antenna gate area to every input pin.
 [[macro]]

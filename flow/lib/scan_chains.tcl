@@ -189,12 +189,18 @@ proc scan_chain_input {port} {
 }
 
 # Return the load on the last flop's net that leads to the output port
+# The walk back through port buffers stops at a net with other loads. A tied-low output can
+# share its buffered constant with logic inputs, and rewiring that buffer once fed a chain's
+# last flop into u_mech_model.
 proc scan_chain_output {port} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
   set load $bterm
   set net [$bterm getNet]
   for {set depth 0} {$depth < 8} {incr depth} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+      break
+    }
     set driver [scan_driver $net]
     if {$driver eq "NULL"} {
       break

@@ -16,6 +16,12 @@ source flow/rotor_engine/gate_clocks.tcl
 # buffer, so the drivers are released here and the layout check holds their distance.
 unset_dont_touch [get_cells *sram_driver*]
 
+# Hold the SRAM inputs to a wider hold margin
+# The SRAM views are typical only, so sign-off times them with 10% derates at every corner, and
+# an address pin missed hold by 0.05 ns at the typical corner, which the flow does not time.
+# The extra uncertainty holds only in the flow and reaches no sign-off SDC.
+set_clock_uncertainty -hold 0.2 [get_pins {u_*_ram*/u_sram/clk0 u_*_ram*/u_sram/clk1}]
+
 # Repair setup and hold
 repair_timing_helper
 

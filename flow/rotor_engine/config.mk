@@ -16,7 +16,11 @@ export ADDITIONAL_LEFS = build/rotor_engine/views/sky130_sram_2kbyte_1rw1r_32x51
                          views/gate_capture.lef \
                          $(PARTITION_DIR)/bar_group.lef
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
-                        $(SRAM_DIR)/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
+                        $(SRAM_DIR)/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
+                        build/bar_group/results/sky130hd/bar_group/eco2/6_final.gds
+
+# gate_capture comes as a black box without layout, so its cell stays empty in the GDS
+export GDS_ALLOW_EMPTY = gate_capture
 
 # Corners
 # Synthesis and every OpenROAD stage time the slow corner, and repair also sees the fast one.
@@ -71,6 +75,11 @@ export PRE_RESIZE_TCL = flow/rotor_engine/setup.tcl
 export PRE_DETAIL_PLACE_TCL = flow/rotor_engine/setup.tcl
 export POST_DETAIL_PLACE_TCL = flow/rotor_engine/eco.tcl
 export SETUP_SLACK_MARGIN = 0.0
+# Sign-off's slow corner reads slew and load from its own extraction, higher than the flow's
+# estimates, and antenna diodes add more after repair: at no margin 2,119 pins missed 0.75 ns and
+# five SRAM outputs their 27.56 fF.
+export SLEW_MARGIN = 50
+export CAP_MARGIN = 20
 export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
 
@@ -85,11 +94,7 @@ export FLOW_SDC = constraints/rotor_engine_func.sdc
 # Routing
 export MIN_CLK_ROUTING_LAYER = met3
 export PRE_GLOBAL_ROUTE_TCL = flow/rotor_engine/route.tcl
-# The spine overflowed in the first global route (70,445 in total, 46,525 on met2), so global
-# route keeps its result with overflow and detailed routing is bounded, to reach a GDS whose
-# violations are counted. The floorplan fix is still open.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-export DETAILED_ROUTE_END_ITERATION = 8
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = flow/lib/antenna.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
