@@ -222,6 +222,28 @@ threads, runs 8 to 17 eight; from run 18 on the repair rounds and the top use si
      - 0
      - 345,739
      - `08_partition_eco.rst <08_partition_eco.rst>`_
+   * - 19
+     - rotor_engine
+     - 662573c
+     - global route, stopped
+     - -0.044 (tree)
+     - -0.108
+     - +0.051
+     - 786
+     - n/a
+     - n/a
+     - `07_top_floorplan.rst <07_top_floorplan.rst>`_
+   * - 20
+     - rotor_engine
+     - 662573c
+     - GDS, sign-off
+     - +0.042
+     - 0.000
+     - -0.016 (-0.051 typical)
+     - 0
+     - 0
+     - 438,920
+     - `09_top_route.rst <09_top_route.rst>`_
 
 ``signoff.csv`` holds the main figures of partition run 18. It is written by
 ``signoff run signoff/bar_group.toml --record`` and read by the check

@@ -75,11 +75,6 @@ export PRE_RESIZE_TCL = flow/rotor_engine/setup.tcl
 export PRE_DETAIL_PLACE_TCL = flow/rotor_engine/setup.tcl
 export POST_DETAIL_PLACE_TCL = flow/rotor_engine/eco.tcl
 export SETUP_SLACK_MARGIN = 0.0
-# Sign-off's slow corner reads slew and load from its own extraction, higher than the flow's
-# estimates, and antenna diodes add more after repair: at no margin 2,119 pins missed 0.75 ns and
-# five SRAM outputs their 27.56 fF.
-export SLEW_MARGIN = 50
-export CAP_MARGIN = 20
 export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
 

@@ -139,8 +139,10 @@ foreach entry $::detached_clock_pins {
 global_connect
 
 # Buffer the long new clock wires
+# By default the repair allowed 3,160 um of wire, and the partitions' pins, fed from near the
+# clock port 2.9 mm away, saw 1.8 ns of slew at the slow corner.
 estimate_parasitics -placement
-repair_clock_nets
+repair_clock_nets -max_wire_length 600
 estimate_parasitics -placement
 foreach entry $::detached_clock_pins {
   lassign $entry inst_name pin_name
