@@ -103,16 +103,17 @@ First review
      - Flux is summed in a chain beside the partitions, and the
        configuration bus is narrow.
      - the top's global route with its congestion map
-     - fails: the top's global route overflows by 48,027, mostly on met2 in
-       the spine (run 15)
+     - passes: no global route overflow with a 530 um spine and a 600 um
+       south band (runs 20 and 21; 48,027 in run 15 with 250 um)
    * - R12
      - The macro interface fails hold at the fast corner.
      - serious
      - The macro's fast view gives a minimum clock-to-output and hold time,
        and hold buffers are allowed on those pins.
      - sign-off and flat timing at the fast corner, both modes
-     - not yet run on a routed top; after the tree the flow's hold repair
-       left no fast-corner hold miss (run 15)
+     - gate_capture passes in flat timing on run 20 (hold +0.019 ns at the
+       fast corner); an SRAM address pin misses hold by 0.025 ns there, and
+       run 21's sign-off misses hold by 0.023 ns on three coupling paths
    * - R13
      - SRAM address pins cannot meet their 40 ps slew limit from far away.
      - serious
@@ -120,15 +121,16 @@ First review
        pin. A pin that no cell can meet is listed as a macro pin with the
        SDC's limit.
      - electrical check at the slow corner
-     - drivers placed within 30 um (run 13); the top's electrical check has
-       not run
+     - drivers placed within 30 um; the electrical check on run 21 holds the
+       listed pins to 0.75 ns, and slow-corner slew misses remain elsewhere
    * - R14
      - The table SRAMs had no routing room on their south side.
      - minor
-     - The south band is about 480 um high with a 20 um gap below each table
-       SRAM.
+     - The south band is 600 um high with a 20 um gap below each table SRAM
+       and 100 um between them.
      - the top's global and detailed route
-     - not yet passed: the top's global route overflows (run 15)
+     - passes: global route without overflow and detailed route with no
+       violations (runs 20 and 21)
 
 Second review
 -------------
@@ -162,7 +164,8 @@ Second review
        through three stages, so the flag is always seen first.
      - bench runs ``reset_min``, ``reset_main``, ``reset_host``; the
        crossing check after layout
-     - bench and unit bench pass at 884f515; crossing check not yet run
+     - bench and unit bench pass at 884f515; crossing check passes on the
+       routed top (run 21)
    * - R17
      - After a main reset, payload can be taken for a header, overwrite a
        kept table and hang the link.

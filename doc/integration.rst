@@ -48,7 +48,8 @@ ports                 budget outside the block
 ====================  ==========================================================
 ``host_*``            7.2 ns of input and output delay on ``host_clk``
 ``dac_*``             6.0 ns of output delay on ``clk``
-``scan_*``            16 ns of input and output delay in shift mode
+``scan_*``            16 ns of input and output delay in shift mode, 1 ns in
+                      functional mode, where they carry nothing
 ====================  ==========================================================
 
 Delays count from the mean clock arrival at the block's port registers, with a
@@ -71,7 +72,8 @@ The hand-off views are built by make from a clean checkout into
 GDS, abstract LEF, Liberty at the slow, typical and fast corners (each written
 in a session of its own), netlist, SPEF and SDC, and ``make
 rotor_engine-handoff`` gives the same for the whole block. The partition's
-views exist. The block's do not yet, because the top has not been routed. The
+views exist. The block's have not been written yet, although the top is now
+routed (die 2,402.12 x 3,046.40 um). The
 chain lengths are 3,023 and 3,022 flops in each partition and 1,562, 1,561,
 1,561 and 299 flops on chains 8 to 11. The README lists what is closed and
 what is open.

@@ -244,6 +244,17 @@ threads, runs 8 to 17 eight; from run 18 on the repair rounds and the top use si
      - 0
      - 438,920
      - `09_top_route.rst <09_top_route.rst>`_
+   * - 21
+     - rotor_engine
+     - 662573c
+     - GDS, flow report only
+     - -0.04 (flow)
+     - -0.08
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - `09_top_route.rst <09_top_route.rst>`_
 
 ``signoff.csv`` holds the main figures of partition run 18. It is written by
 ``signoff run signoff/bar_group.toml --record`` and read by the check
