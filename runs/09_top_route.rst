@@ -110,8 +110,9 @@ the final netlist fails the same way as on run 20 (step 1 DAC word), on two of
 four seeds, so it was not caused by the restitch fault, and equivalence passes:
 the cause is not yet found. The GDS had been streamed in the variant folder
 before it was renamed to ``base`` and lacked most of its wires. It was streamed
-again from ``base`` (131.5 MB before, 143.0 MB after); the DRC and LVS figures
-of run 21 in this record come from the first GDS.
+again from ``base`` (131.5 MB before, 143.0 MB after), and ``signoff run
+--only lvs`` on it passed 12 of 12 items. DRC has not been run on the new
+GDS.
 
 Flat timing on run 20
 ---------------------

@@ -4,7 +4,7 @@ The rotor engine is a deep-bar induction-machine rotor solver for a motor-emulat
 
 <img src="runs/bar_group_route.png" width="420" alt="Routed bar_group partition">
 
-The RTL is frozen at commit `662573c`: from then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message. The partition's figures come from run 18 (flow at commit `6e5f637`, two ECO rounds on the routed database), the top's from runs 20 and 21 (flow at `59e4b4b` and `c12df4a`); later commits change documents and records only. The block is **not signed off**. The partition's full `signoff` run is OPEN, with only slow-corner slew pending. The top reaches GDS without routing overflow and passed DRC and LVS in run 20, but its latest full run (run 21) fails setup, slew, antenna, gate-level simulation and LVS, as `signoff/pending` lists.
+The RTL is frozen at commit `662573c`: from then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message. The partition's figures come from run 18 (flow at commit `6e5f637`, two ECO rounds on the routed database), the top's from runs 20 and 21 (flow at `59e4b4b` and `c12df4a`); later commits change documents and records only. The block is **not signed off**. The partition's full `signoff` run is OPEN, with only slow-corner slew pending. The top reaches GDS without routing overflow and passed DRC and LVS in run 20, but its latest full run (run 21) fails setup, slew, antenna and gate-level simulation, as `signoff/pending` lists.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -18,7 +18,7 @@ The RTL is frozen at commit `662573c`: from then on an RTL change needs a reason
 | partition DRC, LVS, antennas, grid, equivalence | clean | clean (26 of 27 checks pass) | runs/ run 18 |
 | top global route | no overflow | 0 (runs 20 and 21); 48,027 with the first floorplan | runs/ runs 15 to 21 |
 | top setup and hold | no negative slack | run 20: setup +0.042 ns (ss), hold -0.051 ns (tt, one SRAM address); run 21: setup -0.232 ns (ss, 92 endpoints), hold -0.023 ns (ff, 3 endpoints) | runs/ runs 20 and 21 |
-| top DRC and LVS | clean | clean on run 20; run 21 was checked against a GDS missing its wires | runs/ runs 20 and 21 |
+| top DRC and LVS | clean | clean on run 20; run 21 LVS clean on its re-streamed GDS, DRC not rerun | runs/ runs 20 and 21 |
 | flat timing across both levels | no negative slack | run 20: setup +0.035 ns, hold -0.025 ns (SRAM address only) | `scripts/flat_timing.sh` |
 | static IR drop | 1.5% per level, 3% together | partition 0.013%, top 0.32% | `signoff run` |
 | gate_capture clock against its interface registers | within 0.6 ns | 0.196 ns (slow), 0.077 ns (fast), run 20 | `scripts/clock_balance.tcl` |
@@ -35,7 +35,7 @@ Open, each with its figure in `signoff/pending`:
 
 - Top, run 21: setup misses by 0.232 ns on 92 paths in `u_mech_model`, hold by 0.023 ns on 3 coupling paths, 1,969 slow-corner slew misses, one SRAM output over its load, clock slew behind the small clock gates at 255 ps against 150 ps, and 3 antenna nets. Repair margins of 50% slew and 20% load crashed `repair_design`; 30% and 10% ran in a trial and are the next step.
 - Top gate-level simulation of the final netlist fails on two of four seeds (runs 20 and 21), while equivalence passes on run 21. The cause is not found.
-- Top LVS of run 21 ran on a GDS that lacked its wires; the GDS was streamed again, and DRC and LVS have not been rerun on it.
+- Run 21's first GDS lacked its wires; streamed again, it passes LVS, and DRC has not been rerun on it.
 - Partition slew: 38 pins on diode-loaded nets. An ECO round with a slew margin stopped in the detailed router.
 - The top's hand-off views, and the own drop-split and congestion checks on run 21, have not been run.
 
