@@ -74,8 +74,15 @@ export POST_GLOBAL_PLACE_TCL = flow/lib/place_scan.tcl
 export PRE_RESIZE_TCL = flow/rotor_engine/setup.tcl
 export PRE_DETAIL_PLACE_TCL = flow/rotor_engine/setup.tcl
 export POST_DETAIL_PLACE_TCL = flow/rotor_engine/eco.tcl
-export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.05
+
+# Repair with margins against the extracted wires
+# Run 21's flow closed setup at -0.04 ns where sign-off read -0.23 ns, and met the 0.75 ns slew
+# limit where sign-off found 1,969 slow-corner misses. A slew margin of 50% with 20% on load
+# stopped repair_design with a segmentation fault, and 30% with 10% completed.
+export SETUP_SLACK_MARGIN = 0.15
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # Clock tree

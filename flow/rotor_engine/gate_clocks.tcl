@@ -61,7 +61,8 @@ foreach gate $gates {
   set parent [[[[net_driver $leaf] getInst] findITerm A] getNet]
 
   # Buffer a larger group beside its registers, a level higher up the tree
-  # Driven by the gate alone, 18 to 32 registers saw 421 ps of clock slew at the typical corner.
+  # Driven by the gate alone, 18 to 32 registers saw 421 ps of clock slew at the typical corner,
+  # and 255 ps behind a clkbuf_8, where registers spread over 200 um.
   if {[llength $registers] > 8} {
     set x 0
     set y 0
@@ -77,7 +78,7 @@ foreach gate $gates {
     foreach iterm $registers {
       lappend loads [sta_pin $iterm]
     }
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $loads -location $location -buffer_name gate_clock_buffer
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $loads -location $location -buffer_name gate_clock_buffer
     set upper [net_driver $parent]
     if {$upper ne "NULL" && [string match *clkbuf* [[[$upper getInst] getMaster] getName]]} {
       set parent [[[$upper getInst] findITerm A] getNet]
