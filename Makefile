@@ -78,6 +78,29 @@ $(BAR_GROUP_FINAL)/6_final.gds: $(BAR_GROUP_FINAL)/6_1_fill.odb
 	$(BAR_GROUP_ECO) FLOW_VARIANT=eco2 do-6_report do-gds
 
 # Restart from a stage, for example make bar_group-clean_place
+
+# The top's round extracts both corners with the kit's own rules and repairs slew and load with
+# margins, since antenna diodes after the last repair loaded nets beyond the slew limit, and
+# the flow's own extraction read setup 0.19 ns better than sign-off's. It first buffers the
+# partition inputs whose met4 wires break the antenna ratio.
+ROTOR_ENGINE_ECO = $(ECO_ORFS) DESIGN_CONFIG=flow/rotor_engine/config.mk WORK_HOME=build/rotor_engine
+ROTOR_ENGINE_FINAL = build/rotor_engine/results/sky130hd/rotor_engine/eco1
+
+.PHONY: rotor_engine-eco
+rotor_engine-eco: $(ROTOR_ENGINE_FINAL)/6_final.gds
+
+$(ROTOR_ENGINE_FINAL)/6_1_fill.odb: $(ROTOR_ENGINE_RESULTS)/6_final.odb flow/lib/extract.tcl flow/lib/route_eco.tcl flow/rotor_engine/setup.tcl flow/rotor_engine/antenna_eco.tcl
+	mkdir -p $(ROTOR_ENGINE_FINAL)
+	for kind in odb sdc spef; do cp $(ROTOR_ENGINE_RESULTS)/6_final.$$kind $(ROTOR_ENGINE_FINAL)/6_0_routed.$$kind || exit 1; done
+	EXTRACT_ODB=$(ROTOR_ENGINE_FINAL)/6_0_routed.odb EXTRACT_PREFIX=$(ROTOR_ENGINE_FINAL)/6_0_routed \
+	  openroad -no_splash -exit -threads 6 flow/lib/extract.tcl
+	ECO_SETUP_TCL=flow/rotor_engine/setup.tcl ECO_EDIT_TCL=flow/rotor_engine/antenna_eco.tcl ECO_CORNER_SPEF=1 \
+	  ECO_SETUP_MARGIN=0.2 ECO_DESIGN_ARGS="-slew_margin 20 -cap_margin 10" \
+	  $(ROTOR_ENGINE_ECO) FLOW_VARIANT=eco1 run RUN_SCRIPT=flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $@
+
+$(ROTOR_ENGINE_FINAL)/6_final.gds: $(ROTOR_ENGINE_FINAL)/6_1_fill.odb
+	$(ROTOR_ENGINE_ECO) FLOW_VARIANT=eco1 do-6_report do-gds
 bar_group-clean_%:
 	$(BAR_GROUP) clean_$*
 
@@ -165,15 +188,15 @@ bar_group-handoff: bar_group-abstract
 	cat constraints/bar_group_func_case.sdc constraints/bar_group_func.sdc > build/handoff/bar_group/bar_group.sdc
 
 rotor_engine-handoff: build/handoff/rotor_engine/rotor_engine.lef
-	cp $(ROTOR_ENGINE_RESULTS)/6_final.gds build/handoff/rotor_engine/rotor_engine.gds
-	cp $(ROTOR_ENGINE_RESULTS)/6_final.v build/handoff/rotor_engine/rotor_engine.v
-	cp $(ROTOR_ENGINE_RESULTS)/6_final.spef build/handoff/rotor_engine/rotor_engine.spef
+	cp $(ROTOR_ENGINE_FINAL)/6_final.gds build/handoff/rotor_engine/rotor_engine.gds
+	cp $(ROTOR_ENGINE_FINAL)/6_final.v build/handoff/rotor_engine/rotor_engine.v
+	cp $(ROTOR_ENGINE_FINAL)/6_final.spef build/handoff/rotor_engine/rotor_engine.spef
 	cat constraints/rotor_engine_func_case.sdc constraints/rotor_engine_func.sdc > build/handoff/rotor_engine/rotor_engine.sdc
 
-build/handoff/rotor_engine/rotor_engine.lef: $(ROTOR_ENGINE_RESULTS)/6_final.odb flow/lib/views.tcl
+build/handoff/rotor_engine/rotor_engine.lef: $(ROTOR_ENGINE_FINAL)/6_final.gds flow/lib/views.tcl
 	mkdir -p build/handoff/rotor_engine
 	for corner in slow typical fast; do \
-	  VIEW_LEVEL=rotor_engine VIEW_CORNER=$$corner VIEW_RESULTS=$(ROTOR_ENGINE_RESULTS) VIEW_DIR=build/handoff/rotor_engine \
+	  VIEW_LEVEL=rotor_engine VIEW_CORNER=$$corner VIEW_RESULTS=$(ROTOR_ENGINE_FINAL) VIEW_DIR=build/handoff/rotor_engine \
 	    openroad -no_splash -exit -threads 2 flow/lib/views.tcl || exit 1; \
 	done
 
@@ -220,7 +243,7 @@ unit:
 # The partition runs to GDS first, its views feed the top, and then the command and the own
 # scripts judge both levels.
 .PHONY: signoff signoff-cases
-signoff: bar_group-final bar_group-abstract rotor_engine-final handoff
+signoff: bar_group-eco bar_group-abstract rotor_engine-eco handoff
 	scripts/signoff_all.sh
 
 # Each own script must fail on its bad cases

@@ -14,8 +14,8 @@ database=$([ "$stage" = route ] && echo 6_final || echo 3_place)
 for level in ${PICTURE_LEVELS:-bar_group rotor_engine}; do
   echo "layout_pictures: $level at $database"
   variant=base
-  if [ "$stage" = route ] && [ $level = bar_group ]; then
-    variant=eco2
+  if [ "$stage" = route ]; then
+    variant=$([ $level = bar_group ] && echo eco2 || echo eco1)
   fi
   printf 'read_db %s\nwrite_def %s\n' build/$level/results/sky130hd/$level/$variant/$database.odb build/pictures/$level.def \
     > build/pictures/$level.tcl

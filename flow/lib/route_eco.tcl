@@ -4,17 +4,25 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source flow/lib/timing.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 if {[env_var_exists_and_non_empty ECO_SETUP_TCL]} {
   source $::env(ECO_SETUP_TCL)
 }
 set block [ord::get_db_block]
 
 # Time the routed wires
-# The flow extracts one process corner, so both timing corners read the same file. The resizer
-# gives each net that it changes no wire at all, so its repairs look better than they route.
-# Setup gets a margin of its own, and a second round repairs what the first left.
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed.spef
+# The flow extracts one process corner, so both timing corners read the same file unless the
+# level brings an extraction of its own for each corner. The resizer gives each net that it changes
+# no wire at all, so its repairs look better than they route. Setup gets a margin of its own,
+# and a second round repairs what the first left.
+if {[env_var_exists_and_non_empty ECO_CORNER_SPEF]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed_$corner.spef
+  }
+} else {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed.spef
+  }
 }
 report_level_timing 6_0_eco_before
 
@@ -51,17 +59,20 @@ global_route -start_incremental
 
 # Repair slew, then setup and hold
 # Antenna diodes load some nets beyond the design's slew limit.
-repair_design -verbose
+set design_args [expr {[env_var_exists_and_non_empty ECO_DESIGN_ARGS] ? $::env(ECO_DESIGN_ARGS) : {}}]
+repair_design -verbose {*}$design_args
 set moves [expr {[env_var_exists_and_non_empty ECO_TIMING_ARGS] ? $::env(ECO_TIMING_ARGS) : {}}]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose {*}$moves
 repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Legalize only the new and resized cells
+# Tie cells stay free, because the legalizer keeps their padding only where it may move them.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+      && [dict get $masters_before $name] eq [[$inst getMaster] getName]
+      && ![string match *conb_1 [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
