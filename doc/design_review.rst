@@ -104,16 +104,17 @@ First review
        configuration bus is narrow.
      - the top's global route with its congestion map
      - passes: no global route overflow with a 530 um spine and a 600 um
-       south band (runs 20 and 21; 48,027 in run 15 with 250 um)
+       south band (runs 20 to 22; 48,027 in run 15 with 250 um)
    * - R12
      - The macro interface fails hold at the fast corner.
      - serious
      - The macro's fast view gives a minimum clock-to-output and hold time,
        and hold buffers are allowed on those pins.
      - sign-off and flat timing at the fast corner, both modes
-     - gate_capture passes in flat timing on run 20 (hold +0.019 ns at the
-       fast corner); an SRAM address pin misses hold by 0.025 ns there, and
-       run 21's sign-off misses hold by 0.023 ns on three coupling paths
+     - passes on run 22 after its repair round: sign-off hold +0.048 ns and
+       flat timing hold +0.023 ns at the fast corner in both modes, with
+       gate_capture and the SRAM inputs met (run 20 had missed an SRAM address
+       by 0.025 ns, run 21 three coupling paths by 0.023 ns)
    * - R13
      - SRAM address pins cannot meet their 40 ps slew limit from far away.
      - serious
@@ -121,8 +122,9 @@ First review
        pin. A pin that no cell can meet is listed as a macro pin with the
        SDC's limit.
      - electrical check at the slow corner
-     - drivers placed within 30 um; the electrical check on run 21 holds the
-       listed pins to 0.75 ns, and slow-corner slew misses remain elsewhere
+     - drivers placed within 30 um (worst 24.2 um, run 22); the electrical
+       check holds the listed pins to 0.75 ns, and 238 slow-corner slew
+       misses remain elsewhere (run 22)
    * - R14
      - The table SRAMs had no routing room on their south side.
      - minor
@@ -130,7 +132,7 @@ First review
        and 100 um between them.
      - the top's global and detailed route
      - passes: global route without overflow and detailed route with no
-       violations (runs 20 and 21)
+       violations (runs 20 to 22)
 
 Second review
 -------------
@@ -165,7 +167,7 @@ Second review
      - bench runs ``reset_min``, ``reset_main``, ``reset_host``; the
        crossing check after layout
      - bench and unit bench pass at 884f515; crossing check passes on the
-       routed top (run 21)
+       routed top (runs 21 and 22)
    * - R17
      - After a main reset, payload can be taken for a header, overwrite a
        kept table and hang the link.

@@ -247,16 +247,39 @@ threads, runs 8 to 17 eight; from run 18 on the repair rounds and the top use si
    * - 21
      - rotor_engine
      - 662573c
-     - GDS, flow report only
-     - -0.04 (flow)
-     - -0.08
-     - n/a
+     - GDS, sign-off
+     - -0.232
+     - -8.05
+     - -0.023
      - 0
-     - 0
+     - not run on the final GDS
      - n/a
      - `09_top_route.rst <09_top_route.rst>`_
+   * - 22
+     - rotor_engine
+     - 662573c
+     - GDS, flow report only
+     - -0.00 (flow)
+     - 0.00
+     - n/a
+     - 0
+     - 0 (router)
+     - n/a
+     - `10_top_eco.rst <10_top_eco.rst>`_
+   * - 22, repair round
+     - rotor_engine
+     - 662573c
+     - GDS, sign-off
+     - -0.113
+     - -0.223
+     - +0.048
+     - n/a
+     - 0
+     - 453,246
+     - `10_top_eco.rst <10_top_eco.rst>`_
 
-``signoff.csv`` holds the main figures of partition run 18. It is written by
+``signoff.csv`` holds the main figures of partition run 18 and of top run 22
+after its repair round. It is written by
 ``signoff run signoff/bar_group.toml --record`` and read by the check
 ``record`` of later runs.
 
