@@ -570,9 +570,11 @@ module config_parser #(
       assign write_value = rx_data[17:0];
     end
 
+    // Open the gate during reset. A reset that is low from power-up has no falling
+    // edge in a two-state simulation, so these registers must also clear on the clock.
     clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (shadow_restore || (parameter_write && address == 9'(j))),
+      .enable      (shadow_restore || (parameter_write && address == 9'(j)) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (shadow_clock[j])
     );
@@ -595,9 +597,10 @@ module config_parser #(
   // Apply the whole set at once
   logic active_clock;
 
+  // Open the gate during reset, as for the shadow set
   clock_gate u_active_clock_gate (
     .clk         (clk),
-    .enable      (parameter_apply),
+    .enable      (parameter_apply || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (active_clock)
   );

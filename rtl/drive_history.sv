@@ -35,9 +35,11 @@ module drive_history
                     : {drive_scaled[27], {17{~drive_scaled[27]}}};
 
   // Rotate the previous linkage, bar 0 at the head
+  // Open the gate during reset. A reset that is low from power-up has no falling
+  // edge in a two-state simulation, so these registers must also clear on the clock.
   clock_gate u_previous_gate (
     .clk         (clk),
-    .enable      (link_write),
+    .enable      (link_write || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (previous_clk)
   );

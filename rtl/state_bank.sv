@@ -48,9 +48,11 @@ module state_bank
     assign current_hit = current_write && (lower_segment[SEGMENT_BITS-1:0] == SEGMENT_BITS'(k));
     assign scratch_hit = scratch_write && (scratch_write_segment[SEGMENT_BITS-1:0] == SEGMENT_BITS'(k));
 
+    // Open the gate during reset. A reset that is low from power-up has no falling
+    // edge in a two-state simulation, so these registers must also clear on the clock.
     clock_gate u_current_gate (
       .clk         (clk),
-      .enable      (current_rotate[k]),
+      .enable      (current_rotate[k] || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (current_clk)
     );
