@@ -92,7 +92,7 @@ module config_parser #(
   logic [7:0]  packet_tag;
   logic [9:0]  packet_depth;
   logic [6:0]  word_index;
-  logic [31:0] packet_sum;
+  logic [31:0] checksum_expected;
   logic        length_error;
   logic        address_error;
   logic        busy_error;
@@ -235,9 +235,11 @@ module config_parser #(
   assign count_error = rx_data == 32'd0 || rx_data > 32'd64;
   assign read_end    = {1'b0, address} + {3'b000, rx_data[6:0]};
 
-  // Rank the causes, lowest code first
-  assign checksum_error = packet_sum + rx_data != 32'd0;
+  // Compare against the negated running sum
+  // This keeps the 32-bit adder off the path into the parameter clock gates.
+  assign checksum_error = rx_data != checksum_expected;
 
+  // Rank the causes, lowest code first
   always_comb begin
     if (checksum_error) begin
       final_status = STATUS_CHECKSUM;
@@ -318,7 +320,7 @@ module config_parser #(
       packet_tag       <= '0;
       packet_depth     <= '0;
       word_index       <= '0;
-      packet_sum       <= '0;
+      checksum_expected <= '0;
       length_error     <= 1'b0;
       address_error    <= 1'b0;
       busy_error       <= 1'b0;
@@ -377,7 +379,7 @@ module config_parser #(
               packet_length <= header_length[6:0];
               packet_tag    <= rx_data[7:0];
               packet_depth  <= header_depth;
-              packet_sum    <= rx_data;
+              checksum_expected <= 32'd0 - rx_data;
               word_index    <= '0;
               length_error  <= header_known && !header_length_ok;
               address_error <= !header_known || !header_target_ok;
@@ -403,7 +405,7 @@ module config_parser #(
 
           STATE_BODY: begin
             if (rx_fire) begin
-              packet_sum <= packet_sum + rx_data;
+              checksum_expected <= checksum_expected - rx_data;
               word_index <= word_index + 7'd1;
             end
 
