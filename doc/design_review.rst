@@ -214,10 +214,17 @@ Findings from the design work
        its leakage coefficient is at least about 0.5. A machine with the
        review's 0.07 does not fit the formats.
      - serious
-     - None yet. Three to four more bits of range in G, K and C would carry a
-       realistic machine. The factor program refuses factors that do not fit.
-     - model test ``test_oversized_factors_are_refused``
-     - open
+     - C moves to a scale of 2^-20, K to 2^-14 and G to 2^-12, in the same
+       18-bit words, and the drive operand opu to 2^-17, so that it clamps a
+       linkage change at 1.0 per-unit per step instead of 0.125. A low-leakage
+       machine with a leakage coefficient of 0.070 (K_00 = -0.78, G_00 = 16.9)
+       is added beside the standard one. The factor program refuses factors
+       that do not fit.
+     - model tests ``test_factors_match_direct_solve``,
+       ``test_volt_second_step_gives_transient_current`` and
+       ``test_oversized_factors_are_refused``, bench run ``vstep`` (its second
+       case, ``leakage``)
+     - model and RTL bench pass at this change
    * - R21
      - In the model's own machine NL_k = -B_k and NU_k = A_k hold exactly,
        so a swap of those factor addresses in the RTL would pass every

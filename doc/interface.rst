@@ -229,9 +229,9 @@ which are unsigned. A main reset loads the reset values.
 address  name            reset  scale     meaning
 =======  ==============  =====  ========  =============================================
 0        ``RS_H``        0      2^-20     stator resistance times step
-1 to 4   ``K00`` to      0      2^-16     rotor air-gap response K, row by row
+1 to 4   ``K00`` to      0      2^-14     rotor air-gap response K, row by row
          ``K11``
-5 to 8   ``G00`` to      0      2^-16     (L_s + K)^-1, row by row
+5 to 8   ``G00`` to      0      2^-12     (L_s + K)^-1, row by row
          ``G11``
 9        ``VA``          0                volt-second gain, alpha
 10       ``VB``          0                volt-second gain, beta

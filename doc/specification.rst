@@ -48,7 +48,7 @@ operand            definition                              scale       use
 =================  ======================================  ==========  ==============
 ``opj(v)``         ``v[31:14]`` (signed), v 32-bit         2^-12       currents
 ``opd(v)``         ``sat18(floor(v / 2^6))``, v 32-bit     2^-20       increments
-``opu(u)``         ``sat18(floor(u / 2^14))``, u 42-bit    2^-20       drive term
+``opu(u)``         ``sat18(floor(u / 2^17))``, u 42-bit    2^-17       drive term
 ``opi(i)``         ``i[23:6]`` (signed), i 24-bit          2^-14       stator current
 ``ope(e)``         ``sat18(floor(e / 2^10))``, e 32-bit    2^-12       stator EMF sum
 ``opf(p)``         ``sat18(floor(p / 2^10))``, p 32-bit    2^-12       flux, torque
@@ -94,18 +94,55 @@ pivots are
 
     D_0 = T_0,0,    D_k = T_k,k - T_k,k-1 D_k-1^-1 T_k-1,k.
 
-==========  ================================  ==========================
-factor      value                             use
-==========  ================================  ==========================
-``B_k``     -D_k^-1 R_k                       history, own branch
-``A_k``     D_k^-1 R_k+1 (zero at k = S-1)    history, branch above
-``NL_k``    -D_k^-1 T_k,k-1 (zero at k = 0)   forward pass
-``NU_k``    -D_k^-1 T_k,k+1 (zero at k = S-1) back pass
-``C``       D_S-1^-1 c (a 2-vector)           drive at the air gap
-==========  ================================  ==========================
+==========  ==================================  ======================  =======
+factor      value                               use                     scale
+==========  ==================================  ======================  =======
+``B_k``     -D_k^-1 R_k                         history, own branch     2^-24
+``A_k``     D_k^-1 R_k+1 (zero at k = S-1)      history, branch above   2^-24
+``NL_k``    -D_k^-1 T_k,k-1 (zero at k = 0)     forward pass            2^-24
+``NU_k``    -D_k^-1 T_k,k+1 (zero at k = S-1)   back pass               2^-24
+``C``       D_S-1^-1 c (a 2-vector)             drive at the air gap    2^-20
+==========  ==================================  ======================  =======
 
-Every factor word is 18-bit signed with a scale of 2^-24. The factor program
-rejects a machine whose factors do not fit.
+Every factor word is 18-bit signed, so each entry of C must stay below 2^-3
+in magnitude and each entry of the other factors below 2^-7. The factor
+program rejects a machine whose factors do not fit.
+
+Machines
+~~~~~~~~
+
+The model carries two machines (``model/machine.py``). Every test case loads
+the standard machine except ``leakage``, which loads the low-leakage machine.
+That machine has a closed slot opening, so its top leakage is about a quarter
+of the standard one's, and a stronger fundamental coupling. Both share the bar
+resistance, the slot leakage and the stator. The leakage coefficient sigma is
+(L_s + K)_00 / L_s, with L_s = 0.84.
+
+=============  ===============  ========  =====  =======  =====  =====
+machine        top leakage      coupling  sigma  C[0]     K_00   G_00
+=============  ===============  ========  =====  =======  =====  =====
+standard       140, 40, 180     1.6       0.72   -0.0066  -0.24  1.66
+low-leakage    37.5, 11, 52     1.75      0.070  -0.018   -0.78  16.9
+=============  ===============  ========  =====  =======  =====  =====
+
+The top leakage is given as its entries 00, 01 and 11, and the coupling as the
+amplitude of the fundamental. The formats carry a transient inductance down
+to 1/32 per-unit (entries of G below 32) and entries of K below 8 in
+magnitude.
+
+The model checks both machines against floating-point solves. For S = 4, 5
+and 6 the sweep with the 18-bit factor words must match a direct solve of
+T d = -R j + c u_b within 1e-4 of the largest increment. After a volt-second
+step from rest, the first step's current change must match (L_s + K)^-1
+times the change of lambda within one ``ope`` step (2^-12) on each axis,
+multiplied by the largest row sum of the magnitudes of G.
+
+The drive operand ``opu`` clamps a bar's linkage change at 1.0 per-unit per
+step. In model runs of the low-leakage machine, full gate reversals on the
+alpha axis in every step changed a bar's linkage by at most 0.27 per-unit, and
+a sinusoidal drive at the full amplitude of 140 counts by at most 0.41, so no
+drive reaches that clamp. That sinusoidal drive does reach the stator
+current's clamp at 8 per-unit, so the bench drives this machine at 32 counts.
 
 Partition step
 ~~~~~~~~~~~~~~
@@ -128,7 +165,7 @@ row c of each block written as (M[c][0], M[c][1]):
    ``prev_b`` is 0 after reset.
 
 #. History of the air-gap segment:
-   ``r_S-1 = sat32(r'_S-1 + floor(C[c] opu(u_b) / 2^18))``.
+   ``r_S-1 = sat32(r'_S-1 + floor(C[c] opu(u_b) / 2^11))``.
 
 #. Forward pass: ``y_0 = r_0``, and for k = 1 to S-1
    ``y_k = sat32(r_k + floor((NL_k[c][0] opd(y_k-1,0) + NL_k[c][1] opd(y_k-1,1)) / 2^18))``.
@@ -217,8 +254,8 @@ air-gap response. Per axis c, with the parameters of the table in
 `Run-time parameters`_:
 
 #. ``lambda_c(n) = sat32(lambda_c(n-1) + vs_c(n) - floor(RS_H opi(i_c(n-1)) / 2^12))``
-#. ``e_c = sat32(lambda_c(n) - psi_c(n-1) + floor((K_c0 opi(i_alpha(n-1)) + K_c1 opi(i_beta(n-1))) / 2^8))``
-#. ``iraw_c = sat24(floor((G_c0 ope(e_alpha) + G_c1 ope(e_beta)) / 2^8))``
+#. ``e_c = sat32(lambda_c(n) - psi_c(n-1) + floor((K_c0 opi(i_alpha(n-1)) + K_c1 opi(i_beta(n-1))) / 2^6))``
+#. ``iraw_c = sat24(floor((G_c0 ope(e_alpha) + G_c1 ope(e_beta)) / 2^4))``
 #. Saturation: ``sidx = min(255, floor((|lambda_alpha(n)| + |lambda_beta(n)|) / 2^16))``
    (each magnitude saturated to 2^31 - 1), ``gain`` = bits [17:0] (signed)
    of the saturation table's word ``sidx``, and

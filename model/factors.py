@@ -3,7 +3,7 @@
 import random
 import sys
 
-from machine import DeepBarMachine, FACTOR_SCALE, inverse2
+from machine import DeepBarMachine, DRIVE_FACTOR_SCALE, FACTOR_SCALE, inverse2
 
 FACTOR_BITS = 18
 FACTOR_LIMIT = 1 << (FACTOR_BITS - 1)
@@ -102,7 +102,7 @@ def factor_words(factors):
     for k in range(factors.segments):
         for block in (factors.own[k], factors.above[k], factors.lower[k], factors.upper[k]):
             words += [round(value * FACTOR_SCALE) for row in block for value in row]
-    words += [round(value * FACTOR_SCALE) for value in factors.drive]
+    words += [round(value * DRIVE_FACTOR_SCALE) for value in factors.drive]
     for address, word in enumerate(words):
         if not -FACTOR_LIMIT <= word < FACTOR_LIMIT:
             raise FactorRangeError(f"factor word {address} = {word} does not fit {FACTOR_BITS} bits")
@@ -120,7 +120,7 @@ def factors_from_words(words, segments):
     above = [block(16 * k + 4) for k in range(segments)]
     lower = [block(16 * k + 8) for k in range(segments)]
     upper = [block(16 * k + 12) for k in range(segments)]
-    drive = (words[16 * segments] / FACTOR_SCALE, words[16 * segments + 1] / FACTOR_SCALE)
+    drive = (words[16 * segments] / DRIVE_FACTOR_SCALE, words[16 * segments + 1] / DRIVE_FACTOR_SCALE)
     return FactorSet(own, above, lower, upper, drive)
 
 

@@ -27,11 +27,11 @@ class Scenario:
         self.state = state
 
 
-# Tables, factors and parameters of the machine
-def standard_setup():
-    bar = machine.DeepBarMachine(rotor_model.SEGMENTS)
+# Tables, factors and parameters of a machine
+def machine_setup(design=machine.STANDARD):
+    bar = machine.DeepBarMachine(rotor_model.SEGMENTS, design=design)
     factor_set = factors.factor_set(bar)
-    coupling = [machine.coupling_table(quadrant) for quadrant in range(rotor_model.QUADRANTS)]
+    coupling = [machine.coupling_table(quadrant, design) for quadrant in range(rotor_model.QUADRANTS)]
     response = machine.air_gap_response(factor_set.drive[0], coupling)
     tables = coupling + [machine.saturation_table(), machine.slotting_table()]
     return tables, factors.factor_words(factor_set), machine.parameter_words(response)
@@ -60,7 +60,7 @@ def with_changes(parameters, changes):
 
 
 def scenarios():
-    tables, factor_words, parameters = standard_setup()
+    tables, factor_words, parameters = machine_setup()
     result = []
 
     # Sustained drive of a spinning rotor
@@ -94,7 +94,22 @@ def scenarios():
         with_changes(parameters, {"INV_J": 0}), factor_words, tables,
         state=(0, 0xFFFFC000),
     ))
+
+    result.append(leakage_scenario())
     return result
+
+
+# Sustained drive of the low-leakage machine
+# The amplitude is half the workload's, because this machine's transient inductance is a tenth
+# of the standard one's and the full amplitude drives its stator current into the clamp.
+def leakage_scenario():
+    tables, factor_words, parameters = machine_setup(machine.LOW_LEAKAGE)
+    return Scenario(
+        "leakage",
+        sinusoidal_gates(200, 32, machine.BASE_FREQUENCY),
+        parameters, factor_words, tables,
+        state=(round(0.97 * SPEED_SCALE), 0x2A3B4C5D),
+    )
 
 
 # Unstable machine and extreme gains that drive every reachable clamp

@@ -19,15 +19,39 @@ STEP_PERIOD = 150
 # the same units per second.
 
 # Bar conductors
-BAR_RESISTANCE = (11500.0, 17250.0)
-SLOT_LEAKAGE = 175.0
 LAYER_LEAKAGE_SHAPE = ((1.0, 0.35), (0.35, 1.25))
-TOP_LEAKAGE = ((140.0, 40.0), (40.0, 180.0))
 BAR_TAPER = (0.55, 0.45)
 
 # Air-gap coupling
-COUPLING_HARMONICS = ((1, 1.6), (-5, 0.08), (7, 0.05))
 BETA_AXIS_SHIFT = math.radians(1.0)
+
+
+class MachineDesign:
+    def __init__(self, name, bar_resistance, slot_leakage, top_leakage, coupling_harmonics):
+        self.name = name
+        self.bar_resistance = bar_resistance
+        self.slot_leakage = slot_leakage
+        self.top_leakage = top_leakage
+        self.coupling_harmonics = coupling_harmonics
+
+
+# Standard machine, leakage coefficient about 0.72
+STANDARD = MachineDesign(
+    "standard",
+    bar_resistance=(11500.0, 17250.0),
+    slot_leakage=175.0,
+    top_leakage=((140.0, 40.0), (40.0, 180.0)),
+    coupling_harmonics=((1, 1.6), (-5, 0.08), (7, 0.05)),
+)
+
+# Closed-slot machine with stronger coupling, leakage coefficient about 0.07
+LOW_LEAKAGE = MachineDesign(
+    "low_leakage",
+    bar_resistance=(11500.0, 17250.0),
+    slot_leakage=175.0,
+    top_leakage=((37.5, 11.0), (11.0, 52.0)),
+    coupling_harmonics=((1, 1.75), (-5, 0.08), (7, 0.05)),
+)
 
 # Stator
 STATOR_INDUCTANCE = 0.84
@@ -45,8 +69,11 @@ SATURATION_KNEE = 0.8
 SATURATION_GAIN_AT_END = 1.9
 SLOTTING_HARMONICS = ((12, 0.012, 0.0), (24, 0.005, 0.7))
 
-# Fixed-point scales of the parameter and table words
+# Fixed-point scales of the factor, parameter and table words
 FACTOR_SCALE = 2 ** 24
+DRIVE_FACTOR_SCALE = 2 ** 20
+RESPONSE_SCALE = 2 ** 14
+INVERSE_SCALE = 2 ** 12
 COUPLING_SCALE = 2 ** 14
 GAIN_SCALE = 2 ** 16
 PARAMETER_NAMES = (
@@ -74,9 +101,10 @@ def inverse2(matrix):
 
 
 class DeepBarMachine:
-    def __init__(self, segments=SEGMENTS, step=STEP):
+    def __init__(self, segments=SEGMENTS, step=STEP, design=STANDARD):
         self.segments = segments
         self.step = step
+        self.design = design
         start, slope = BAR_TAPER
         self.widths = [start + slope * (k + 0.5) / segments for k in range(segments)]
         self.boundary_widths = [start + slope * (k + 1) / segments for k in range(segments)]
@@ -84,16 +112,19 @@ class DeepBarMachine:
     # Branch resistance of one segment, diagonal by conductor
     def resistance(self, k):
         share = sum(self.widths) / self.widths[k]
-        return ((BAR_RESISTANCE[0] * share, 0.0), (0.0, BAR_RESISTANCE[1] * share))
+        resistance = self.design.bar_resistance
+        return ((resistance[0] * share, 0.0), (0.0, resistance[1] * share))
 
     # Loop leakage, one slot layer below the top and the slot opening at the top
     def leakage(self, k):
+        slot = self.design.slot_leakage
         if k < self.segments - 1:
-            layer = SLOT_LEAKAGE / self.segments / self.boundary_widths[k]
+            layer = slot / self.segments / self.boundary_widths[k]
             return tuple(tuple(layer * value for value in row) for row in LAYER_LEAKAGE_SHAPE)
-        half_layer = 0.5 * SLOT_LEAKAGE / self.segments
+        half_layer = 0.5 * slot / self.segments
+        top = self.design.top_leakage
         return tuple(
-            tuple(TOP_LEAKAGE[r][c] + half_layer * LAYER_LEAKAGE_SHAPE[r][c] for c in range(2))
+            tuple(top[r][c] + half_layer * LAYER_LEAKAGE_SHAPE[r][c] for c in range(2))
             for r in range(2)
         )
 
@@ -103,11 +134,11 @@ class DeepBarMachine:
 
 
 # Coupling profile of one bar at electrical angle theta
-def coupling(bar, theta):
+def coupling(bar, theta, design=STANDARD):
     position = theta + 2.0 * math.pi * POLE_PAIRS * bar / BARS
     alpha = 0.0
     beta = 0.0
-    for order, amplitude in COUPLING_HARMONICS:
+    for order, amplitude in design.coupling_harmonics:
         shift = BETA_AXIS_SHIFT if order == 1 else 0.0
         alpha += amplitude * math.cos(order * position)
         beta += amplitude * math.sin(order * position + shift)
@@ -121,12 +152,12 @@ def coupling_word(alpha, beta):
 
 
 # Coupling RAM contents of one quadrant, 448 words
-def coupling_table(quadrant):
+def coupling_table(quadrant, design=STANDARD):
     words = []
     for local in range(BARS_PER_QUADRANT):
         bar = quadrant * BARS_PER_QUADRANT + local
         for index in range(ANGLES):
-            words.append(coupling_word(*coupling(bar, 2.0 * math.pi * index / ANGLES)))
+            words.append(coupling_word(*coupling(bar, 2.0 * math.pi * index / ANGLES, design)))
     return words
 
 
@@ -197,10 +228,10 @@ def voltage_gains(gate_range=GATE_RANGE):
 # Run-time parameter words in address order
 def parameter_words(response):
     inductance = stator_inductance()
-    response_words = [fixed(response[r][c], GAIN_SCALE) for r in range(2) for c in range(2)]
+    response_words = [fixed(response[r][c], RESPONSE_SCALE) for r in range(2) for c in range(2)]
     response_quantized = (
-        (response_words[0] / GAIN_SCALE, response_words[1] / GAIN_SCALE),
-        (response_words[2] / GAIN_SCALE, response_words[3] / GAIN_SCALE),
+        (response_words[0] / RESPONSE_SCALE, response_words[1] / RESPONSE_SCALE),
+        (response_words[2] / RESPONSE_SCALE, response_words[3] / RESPONSE_SCALE),
     )
     transient_quantized = tuple(
         tuple(inductance[r][c] + response_quantized[r][c] for c in range(2)) for r in range(2)
@@ -209,7 +240,7 @@ def parameter_words(response):
     alpha_gain, beta_gain = voltage_gains()
     words = [fixed(STATOR_RESISTANCE * STEP, 2 ** 20)]
     words += response_words
-    words += [fixed(inverse[r][c], GAIN_SCALE) for r in range(2) for c in range(2)]
+    words += [fixed(inverse[r][c], INVERSE_SCALE) for r in range(2) for c in range(2)]
     words += [alpha_gain, beta_gain]
     words.append(fixed(STEP / INERTIA, 2 ** 34))
     words.append(fixed(LOAD_TORQUE, 2 ** 14))

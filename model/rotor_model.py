@@ -70,7 +70,7 @@ def opd(value):
 
 
 def opu(value):
-    return saturate(value >> 14, 18, "opu")
+    return saturate(value >> 17, 18, "opu")
 
 
 def opi(value):
@@ -132,7 +132,7 @@ def solve_bar(factors, currents, drive):
                 extra = pair_product(factors.above[k][c], operands[k + 1]) >> 10
                 value = saturate(value + extra, 32, "above_history")
             else:
-                extra = (factors.drive[c] * drive_operand) >> 18
+                extra = (factors.drive[c] * drive_operand) >> 11
                 value = saturate(value + extra, 32, "drive_history")
             row.append(value)
         history.append(row)
@@ -247,7 +247,7 @@ class RotorEngine:
         emf = [
             saturate(
                 flux[c] - self.flux[c]
-                + (pair_product(response[2 * c:2 * c + 2], previous_operands) >> 8),
+                + (pair_product(response[2 * c:2 * c + 2], previous_operands) >> 6),
                 32, "emf")
             for c in range(2)
         ]
@@ -256,7 +256,7 @@ class RotorEngine:
         inverse = self.parameters[G00:G00 + 4]
         emf_operands = (ope(emf[0]), ope(emf[1]))
         raw = [
-            saturate(pair_product(inverse[2 * c:2 * c + 2], emf_operands) >> 8, 24, "raw_current")
+            saturate(pair_product(inverse[2 * c:2 * c + 2], emf_operands) >> 4, 24, "raw_current")
             for c in range(2)
         ]
 

@@ -72,8 +72,8 @@ def test_free_decay_follows_exponential():
     assert worst < DECAY_TOLERANCE
 
 
-def unity_slotting_engine():
-    tables, factor_words, parameters = gen_vectors.standard_setup()
+def unity_slotting_engine(design=machine.STANDARD):
+    tables, factor_words, parameters = gen_vectors.machine_setup(design)
     tables = tables[:5] + [[1 << 16] * rotor_model.TABLE_DEPTH]
     engine = rotor_model.RotorEngine()
     writer = packets.PacketWriter()
@@ -86,9 +86,10 @@ def unity_slotting_engine():
     return engine, tables
 
 
-# Finding R2: first-step current change after a volt-second step
-def test_volt_second_step_gives_transient_current():
-    engine, tables = unity_slotting_engine()
+# Findings R2 and R20: first-step current change after a volt-second step
+@pytest.mark.parametrize("design", [machine.STANDARD, machine.LOW_LEAKAGE], ids=lambda design: design.name)
+def test_volt_second_step_gives_transient_current(design):
+    engine, tables = unity_slotting_engine(design)
     gates = [(75, 75, 75)] * 10 + [(140, 10, 10)] * 2
     flux = []
     current = []
@@ -102,7 +103,7 @@ def test_volt_second_step_gives_transient_current():
     assert not current[first - 1].any()
 
     # Form the analytic transient value from the machine itself
-    bar = machine.DeepBarMachine(rotor_model.SEGMENTS)
+    bar = machine.DeepBarMachine(rotor_model.SEGMENTS, design=design)
     drive_factor = factors.factor_set(bar).drive[0]
     response = numpy.array(machine.air_gap_response(drive_factor, tables[:4]))
     inductance = numpy.array(machine.stator_inductance())
@@ -113,7 +114,7 @@ def test_volt_second_step_gives_transient_current():
     # Allow one truncated EMF operand step per axis, passed through G
     tolerance = numpy.abs(numpy.linalg.inv(inductance + response)).sum(axis=1).max() * EMF_STEP
     error = numpy.abs(found - expected).max()
-    print(f"R2: delta i = ({found[0]:.5f}, {found[1]:.5f}) pu, analytic ({expected[0]:.5f}, "
+    print(f"R2: {design.name}, delta i = ({found[0]:.5f}, {found[1]:.5f}) pu, analytic ({expected[0]:.5f}, "
           f"{expected[1]:.5f}) pu, error {error:.2e} pu, tolerance {tolerance:.2e} pu")
     assert error < tolerance
 
@@ -122,15 +123,16 @@ def test_volt_second_step_gives_transient_current():
     assert numpy.abs(static - expected).max() > 5 * tolerance
 
 
-# Finding R3: block LU against numpy.linalg.solve
+# Findings R3 and R20: block LU against numpy.linalg.solve
+@pytest.mark.parametrize("design", [machine.STANDARD, machine.LOW_LEAKAGE], ids=lambda design: design.name)
 @pytest.mark.parametrize("segments", [4, 5, 6])
-def test_factors_match_direct_solve(segments):
-    bar = machine.DeepBarMachine(segments)
+def test_factors_match_direct_solve(segments, design):
+    bar = machine.DeepBarMachine(segments, design=design)
     factor_set = factors.factor_set(bar)
     words = factors.factor_words(factor_set)
     exact_error = factors.solve_error(bar, factor_set)
     word_error = factors.solve_error(bar, factors.factors_from_words(words, segments))
-    print(f"R3: S = {segments}, error {exact_error:.2e} (float), {word_error:.2e} (words), "
+    print(f"R3: {design.name}, S = {segments}, error {exact_error:.2e} (float), {word_error:.2e} (words), "
           f"largest word {factors.largest_factor(words)}")
     assert exact_error < factors.FLOAT_LIMIT
     assert word_error < factors.WORD_LIMIT
@@ -147,6 +149,28 @@ def test_diagonal_pivots_are_caught():
 def test_oversized_factors_are_refused():
     with pytest.raises(factors.FactorRangeError):
         factors.factor_words(factors.factor_set(machine.DeepBarMachine(4, step=40e-6)))
+
+    # Check a drive factor C beyond 2^-3 is refused at its own address
+    loose = machine.MachineDesign(
+        "loose_top",
+        bar_resistance=(2000.0, 3000.0),
+        slot_leakage=40.0,
+        top_leakage=((1.0, 0.0), (0.0, 1.0)),
+        coupling_harmonics=machine.STANDARD.coupling_harmonics,
+    )
+    with pytest.raises(factors.FactorRangeError, match="factor word 64 "):
+        factors.factor_words(factors.factor_set(machine.DeepBarMachine(4, design=loose)))
+
+    # Check a transient inductance below 1/32 per-unit is refused in G
+    tight = machine.MachineDesign(
+        "tight_coupling",
+        bar_resistance=machine.LOW_LEAKAGE.bar_resistance,
+        slot_leakage=machine.LOW_LEAKAGE.slot_leakage,
+        top_leakage=((35.0, 10.0), (10.0, 48.0)),
+        coupling_harmonics=machine.LOW_LEAKAGE.coupling_harmonics,
+    )
+    with pytest.raises(ValueError, match="does not fit 18 signed bits"):
+        gen_vectors.machine_setup(tight)
 
 
 # Deep bar: constant drive spreads over the segments by conductance
@@ -197,12 +221,13 @@ def test_vectors_regenerate_identically(tmp_path):
         steps, words, clamps[scenario.name] = gen_vectors.generate(scenario, tmp_path)
         print(f"vectors: {scenario.name} regenerated, {steps} steps, {words} configuration words")
     names = sorted(path.name for path in tmp_path.iterdir())
-    assert len(names) == 25
+    assert len(names) == 30
     match, mismatch, errors = filecmp.cmpfiles(gen_vectors.CASES, tmp_path, names, shallow=False)
     assert mismatch == [] and errors == []
 
-    # Check the workload stays clear of every clamp and the saturation case reaches them
+    # Check the physical cases stay clear of every clamp and the saturation case reaches them
     assert clamps["workload"] == {}
+    assert clamps["leakage"] == {}
     reachable = {
         "branch", "current", "opd", "opu", "flux_sum", "stator_flux", "flux_magnitude",
         "emf", "ope", "raw_current", "saturated_current", "stator_current",

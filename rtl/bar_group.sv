@@ -433,13 +433,17 @@ module bar_group
   // Scale the sums and add them to the word they replace
   for (genvar c = 0; c < 2; c++) begin : g_result
     logic [32:0] history_scaled;
+    logic [32:0] drive_scaled;
     logic [32:0] solve_scaled;
 
     assign history_scaled = 33'($signed(sum[c][1][36:10]));
+    assign drive_scaled = 33'($signed(sum[c][1][36:11]));
     assign solve_scaled = 33'($signed(sum[c][1][36:18]));
     assign base[c] = (result_tag.operation == OPERATION_OWN) ? 32'd0 : base_scratch[32*c +: 32];
     assign scaled[c] = ((result_tag.operation == OPERATION_OWN) || (result_tag.operation == OPERATION_ABOVE))
                      ? history_scaled
+                     : (result_tag.operation == OPERATION_DRIVE)
+                     ? drive_scaled
                      : solve_scaled;
     assign result[c] = saturate32(33'($signed(base[c])) + scaled[c]);
     assign scratch_write_data[32*c +: 32] = result[c];

@@ -17,7 +17,7 @@ module drive_history
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [41:0] drive;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [27:0] drive_scaled;
+  logic signed [24:0] drive_scaled;
   logic signed [17:0] drive_term;
   logic signed [40:0] previous [BARS];
   logic signed [17:0] queue [BARS];
@@ -29,10 +29,10 @@ module drive_history
 
   // Form the drive term against the previous linkage
   assign drive = 42'(linkage) - 42'(previous[0]);
-  assign drive_scaled = drive[41:14];
-  assign drive_term = (drive_scaled[27:17] == {11{drive_scaled[17]}})
+  assign drive_scaled = drive[41:17];
+  assign drive_term = (drive_scaled[24:17] == {8{drive_scaled[17]}})
                     ? drive_scaled[17:0]
-                    : {drive_scaled[27], {17{~drive_scaled[27]}}};
+                    : {drive_scaled[24], {17{~drive_scaled[24]}}};
 
   // Rotate the previous linkage, bar 0 at the head
   // Open the gate during reset. A reset that is low from power-up has no falling

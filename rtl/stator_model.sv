@@ -376,20 +376,20 @@ module stator_model (
   // Form the EMF terms
   always_ff @(posedge clk) begin
     if (busy && slot == 5'd7) begin
-      emf_beta <= flux_difference_beta + 34'(accumulator >>> 8);
+      emf_beta <= flux_difference_beta + 34'(accumulator >>> 6);
     end
     if (busy && slot == 5'd9) begin
-      emf_alpha <= flux_difference_alpha + 34'(accumulator >>> 8);
+      emf_alpha <= flux_difference_alpha + 34'(accumulator >>> 6);
     end
   end
 
   // Apply the transient inductance
   always_ff @(posedge clk) begin
     if (busy && slot == 5'd14) begin
-      raw_alpha <= sat24(accumulator >>> 8);
+      raw_alpha <= sat24(accumulator >>> 4);
     end
     if (busy && slot == 5'd16) begin
-      raw_beta <= sat24(accumulator >>> 8);
+      raw_beta <= sat24(accumulator >>> 4);
     end
   end
 

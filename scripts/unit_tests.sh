@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/unit
+out=${UNIT_OUT:-build/unit}
 benches=(host_link config_parser step_sequencer stator_model mech_model bar_group rotor_engine_smoke
          rotor_engine_reset)
 
@@ -136,7 +136,7 @@ bench_rotor_engine_smoke() {
     tests/unit/rotor_engine_smoke_tb.sv "${top_rtl[@]}" views/gate_capture.v "$sram_512" "$sram_256" \
     -v "$cell_primitives" -v "$cell_library"
   local failures=0
-  for case_name in workload decay vstep saturation angle63; do
+  for case_name in workload decay vstep saturation angle63 leakage; do
     local steps
     steps=$((16#$(grep -m 1 -v "^//" "tests/cases/${case_name}_meta.hex")))
     echo "unit: rotor_engine_smoke: case $case_name, $steps steps"

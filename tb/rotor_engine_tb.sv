@@ -743,6 +743,19 @@ module rotor_engine_tb;
     finish_vectors(print_figure);
   endtask
 
+  // Run a further case from a main reset
+  task automatic run_after_reset(input string name);
+    note($sformatf("main reset, then case %s", name));
+    dac_expected = 1'b0;
+    expected_error_replies = 0;
+    main_reset_pulse(RESET_NS);
+    wait_quiet();
+    host.clear_receives();
+    dac_index = 0;
+    dac_compared = 0;
+    run_case(name, 1'b0);
+  endtask
+
   // Clamp a value to a signed width
   function automatic longint clamp(input longint value, input int bits);
     longint high = (64'sd1 <<< (bits - 1)) - 1;
@@ -804,11 +817,11 @@ module rotor_engine_tb;
         stator_flux[c] = clamp(stator_flux[c] + volt_seconds[c]
                                - ((signed32(parameter_mirror[0]) * (previous[c] >>> 6)) >>> 12), 32);
         emf[c] = clamp(stator_flux[c] + ((signed32(parameter_mirror[1 + 2 * c]) * (previous[0] >>> 6)
-                                          + signed32(parameter_mirror[2 + 2 * c]) * (previous[1] >>> 6)) >>> 8), 32);
+                                          + signed32(parameter_mirror[2 + 2 * c]) * (previous[1] >>> 6)) >>> 6), 32);
       end
       for (int c = 0; c < 2; c++) begin
         raw[c] = clamp((signed32(parameter_mirror[5 + 2 * c]) * clamp(emf[0] >>> 10, 18)
-                        + signed32(parameter_mirror[6 + 2 * c]) * clamp(emf[1] >>> 10, 18)) >>> 8, 24);
+                        + signed32(parameter_mirror[6 + 2 * c]) * clamp(emf[1] >>> 10, 18)) >>> 4, 24);
         magnitude += clamp(stator_flux[c] < 0 ? -stator_flux[c] : stator_flux[c], 32);
       end
       gain = signed18(table_mirror[4][(magnitude >>> 16) > 255 ? 255 : int'(magnitude >>> 16)]);
@@ -2025,7 +2038,11 @@ module rotor_engine_tb;
         run_clamp_case();
       end
       "decay": run_case("decay", 1'b0);
-      "vstep": run_case("vstep", 1'b0);
+      "vstep": begin
+        run_case("vstep", 1'b0);
+        run_after_reset("leakage");
+      end
+      "leakage": run_case("leakage", 1'b0);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

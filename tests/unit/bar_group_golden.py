@@ -39,7 +39,7 @@ def increment_operand(value):
 
 
 def drive_operand(value):
-    return clamp(value >> 14, 18, "opu")
+    return clamp(value >> 17, 18, "opu")
 
 
 def row_product(block, row, vector):
@@ -106,7 +106,7 @@ class Partition:
             self.previous[bar] = linkage
             drive_term = drive_operand(drive)
             gain = factors.drive()
-            history[-1] = [clamp(history[-1][c] + ((gain[c] * drive_term) >> 18), 32, "history")
+            history[-1] = [clamp(history[-1][c] + ((gain[c] * drive_term) >> 11), 32, "history")
                            for c in range(2)]
 
             # Forward pass

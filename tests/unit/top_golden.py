@@ -61,13 +61,13 @@ def stator_step(state, inputs, saturation_table, slotting_table):
 
     # EMF with the rotor response
     emf_alpha = sat(lambda_alpha - psi_alpha
-                    + ((k00 * opi(current_alpha) + k01 * opi(current_beta)) >> 8), 32)
+                    + ((k00 * opi(current_alpha) + k01 * opi(current_beta)) >> 6), 32)
     emf_beta = sat(lambda_beta - psi_beta
-                   + ((k10 * opi(current_alpha) + k11 * opi(current_beta)) >> 8), 32)
+                   + ((k10 * opi(current_alpha) + k11 * opi(current_beta)) >> 6), 32)
 
     # Transient inductance
-    raw_alpha = sat((g00 * ope(emf_alpha) + g01 * ope(emf_beta)) >> 8, 24)
-    raw_beta = sat((g10 * ope(emf_alpha) + g11 * ope(emf_beta)) >> 8, 24)
+    raw_alpha = sat((g00 * ope(emf_alpha) + g01 * ope(emf_beta)) >> 4, 24)
+    raw_beta = sat((g10 * ope(emf_alpha) + g11 * ope(emf_beta)) >> 4, 24)
 
     # Saturation gain
     index = min(255, (magnitude(lambda_alpha) + magnitude(lambda_beta)) >> 16)
@@ -159,7 +159,7 @@ def stator_vectors(rng, steps, folder):
             "angle": rng.randrange(0, 1 << 32),
             "rs_h": draw(rng, 18, wide),
             "k": tuple(draw(rng, 18, wide) for _ in range(4)),
-            "g": tuple(draw(rng, 18, True) if wide else draw(rng, 18, False) << 3 for _ in range(4)),
+            "g": tuple(draw(rng, 18, wide) for _ in range(4)),
         }
         fields = [(inputs["rs_h"], 18)]
         fields += [(value, 18) for value in inputs["k"] + inputs["g"]]
