@@ -3,11 +3,11 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-# Every ORFS run uses a fixed thread count, so that runs repeat exactly: eight for the
-# partition, six for the top and for the repair rounds
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=8
+# Every ORFS run uses a fixed thread count of 12, so that runs repeat exactly. The levels run
+# one after the other, which leaves three of the machine's 15 cores to other work.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=12
 BAR_GROUP = $(ORFS) DESIGN_CONFIG=flow/bar_group/config.mk WORK_HOME=build/bar_group
-ROTOR_ENGINE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=6 DESIGN_CONFIG=flow/rotor_engine/config.mk WORK_HOME=build/rotor_engine
+ROTOR_ENGINE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=12 DESIGN_CONFIG=flow/rotor_engine/config.mk WORK_HOME=build/rotor_engine
 
 BAR_GROUP_RESULTS = build/bar_group/results/sky130hd/bar_group/base
 ROTOR_ENGINE_RESULTS = build/rotor_engine/results/sky130hd/rotor_engine/base
@@ -45,9 +45,8 @@ bar_group-final:
 # Each round copies the routed database, its SDC and parasitics into a variant of its own,
 # repairs them there, and finishes with the flow's own final report and GDS steps. The first
 # round moves the late factor word clock gates. The second only sizes cells and swaps pins,
-# because buffering on the first round's routes stopped with RSZ-0074. The repair runs on six
-# threads, beside a top run on eight.
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=6
+# because buffering on the first round's routes stopped with RSZ-0074.
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=12
 BAR_GROUP_ECO = $(ECO_ORFS) DESIGN_CONFIG=flow/bar_group/config.mk WORK_HOME=build/bar_group
 BAR_GROUP_ECO1 = build/bar_group/results/sky130hd/bar_group/eco1
 BAR_GROUP_FINAL = build/bar_group/results/sky130hd/bar_group/eco2
@@ -84,23 +83,39 @@ $(BAR_GROUP_FINAL)/6_final.gds: $(BAR_GROUP_FINAL)/6_1_fill.odb
 # the flow's own extraction read setup 0.19 ns better than sign-off's. It first buffers the
 # partition inputs whose met4 wires break the antenna ratio.
 ROTOR_ENGINE_ECO = $(ECO_ORFS) DESIGN_CONFIG=flow/rotor_engine/config.mk WORK_HOME=build/rotor_engine
-ROTOR_ENGINE_FINAL = build/rotor_engine/results/sky130hd/rotor_engine/eco1
+ROTOR_ENGINE_ECO1 = build/rotor_engine/results/sky130hd/rotor_engine/eco1
+ROTOR_ENGINE_FINAL = build/rotor_engine/results/sky130hd/rotor_engine/eco2
 
 .PHONY: rotor_engine-eco
 rotor_engine-eco: $(ROTOR_ENGINE_FINAL)/6_final.gds
 
-$(ROTOR_ENGINE_FINAL)/6_1_fill.odb: $(ROTOR_ENGINE_RESULTS)/6_final.odb flow/lib/extract.tcl flow/lib/route_eco.tcl flow/rotor_engine/setup.tcl flow/rotor_engine/antenna_eco.tcl
-	mkdir -p $(ROTOR_ENGINE_FINAL)
-	for kind in odb sdc spef; do cp $(ROTOR_ENGINE_RESULTS)/6_final.$$kind $(ROTOR_ENGINE_FINAL)/6_0_routed.$$kind || exit 1; done
-	EXTRACT_ODB=$(ROTOR_ENGINE_FINAL)/6_0_routed.odb EXTRACT_PREFIX=$(ROTOR_ENGINE_FINAL)/6_0_routed \
-	  openroad -no_splash -exit -threads 6 flow/lib/extract.tcl
+$(ROTOR_ENGINE_ECO1)/6_1_fill.odb: $(ROTOR_ENGINE_RESULTS)/6_final.odb flow/lib/extract.tcl flow/lib/route_eco.tcl flow/rotor_engine/setup.tcl flow/rotor_engine/antenna_eco.tcl
+	mkdir -p $(ROTOR_ENGINE_ECO1)
+	for kind in odb sdc spef; do cp $(ROTOR_ENGINE_RESULTS)/6_final.$$kind $(ROTOR_ENGINE_ECO1)/6_0_routed.$$kind || exit 1; done
+	EXTRACT_ODB=$(ROTOR_ENGINE_ECO1)/6_0_routed.odb EXTRACT_PREFIX=$(ROTOR_ENGINE_ECO1)/6_0_routed \
+	  openroad -no_splash -exit -threads 12 flow/lib/extract.tcl
 	ECO_SETUP_TCL=flow/rotor_engine/setup.tcl ECO_EDIT_TCL=flow/rotor_engine/antenna_eco.tcl ECO_CORNER_SPEF=1 \
 	  ECO_SETUP_MARGIN=0.2 ECO_DESIGN_ARGS="-slew_margin 20 -cap_margin 10" \
 	  $(ROTOR_ENGINE_ECO) FLOW_VARIANT=eco1 run RUN_SCRIPT=flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $@
 
+$(ROTOR_ENGINE_ECO1)/6_final.odb: $(ROTOR_ENGINE_ECO1)/6_1_fill.odb
+	$(ROTOR_ENGINE_ECO) FLOW_VARIANT=eco1 do-6_report
+
+# The second round extracts the first round's result, so that the buffers that the first added
+# are repaired on their own routed wires.
+$(ROTOR_ENGINE_FINAL)/6_1_fill.odb: $(ROTOR_ENGINE_ECO1)/6_final.odb flow/lib/extract.tcl flow/lib/route_eco.tcl flow/rotor_engine/setup.tcl
+	mkdir -p $(ROTOR_ENGINE_FINAL)
+	for kind in odb sdc spef; do cp $(ROTOR_ENGINE_ECO1)/6_final.$$kind $(ROTOR_ENGINE_FINAL)/6_0_routed.$$kind || exit 1; done
+	EXTRACT_ODB=$(ROTOR_ENGINE_FINAL)/6_0_routed.odb EXTRACT_PREFIX=$(ROTOR_ENGINE_FINAL)/6_0_routed \
+	  openroad -no_splash -exit -threads 12 flow/lib/extract.tcl
+	ECO_SETUP_TCL=flow/rotor_engine/setup.tcl ECO_CORNER_SPEF=1 \
+	  ECO_SETUP_MARGIN=0.2 ECO_DESIGN_ARGS="-slew_margin 20 -cap_margin 10" \
+	  $(ROTOR_ENGINE_ECO) FLOW_VARIANT=eco2 run RUN_SCRIPT=flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $@
+
 $(ROTOR_ENGINE_FINAL)/6_final.gds: $(ROTOR_ENGINE_FINAL)/6_1_fill.odb
-	$(ROTOR_ENGINE_ECO) FLOW_VARIANT=eco1 do-6_report do-gds
+	$(ROTOR_ENGINE_ECO) FLOW_VARIANT=eco2 do-6_report do-gds
 bar_group-clean_%:
 	$(BAR_GROUP) clean_$*
 

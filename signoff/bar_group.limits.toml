@@ -25,3 +25,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.4]
+
+# Outline: 1,138.50 x 582.08 um, the 2:1 rectangle that 50% starting utilization of the
+# first synthesis with scan flops gives
+[[goal]]
+figure = "die_area_um2"
+max = 662700

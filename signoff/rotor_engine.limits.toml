@@ -71,3 +71,9 @@ against = "mean"
 [[goal]]
 figure = "bench_step_cycles"
 max = 150
+
+# Outline: 2,402.12 x 3,046.40 um, the floorplan of four partitions, six SRAMs and
+# gate_capture at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 7317820

@@ -44,6 +44,12 @@ export PRE_DETAIL_PLACE_TCL = flow/bar_group/setup.tcl
 export POST_DETAIL_PLACE_TCL = flow/bar_group/eco.tcl
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.05
+
+# Repair slew and load with margins
+# Run 18 left 38 slow-corner pins up to 0.914 ns against 0.75 ns, all on nets that antenna
+# repair loaded with diodes after the last repair_design.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # Clock tree

@@ -2,6 +2,12 @@
 
 source flow/lib/timing.tcl
 
+# Buffer long nets before routing
+# Run 18's antenna repair put 605 diodes on 229 nets, and the diodes' load then broke the slew
+# limit. A net cut into pieces of at most 400 um needs fewer of them.
+estimate_parasitics -placement
+repair_design -max_wire_length 400 -slew_margin 30 -cap_margin 10
+
 # Repair setup on the legal placement
 estimate_parasitics -placement
 repair_timing_helper -setup
