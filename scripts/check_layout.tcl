@@ -70,9 +70,11 @@ judge channels [expr {[llength $partitions] == 4 && [llength $faults] == 0}] \
   [expr {[llength $faults] ? $faults : "[llength $partitions] partitions, channels $channels um, limit 25 um"}]
 
 # Routing over the macros
-# Only met5 may cross a macro. A top-level shape below met5 may enter an outline only where it
-# lands on a pin of that macro on its own net and layer. The pins grow by half the layer's
-# minimum width, because a via enclosure can overhang a narrow pin.
+# No top-level shape below met5 may enter gate_capture's outline. Over an SRAM or a partition,
+# a shape below met5 may not enter an area that the macro's view obstructs on that layer. A shape
+# that lands on a pin of that macro on its own net and layer is pin access, and is allowed
+# everywhere. The pins grow by half the layer's minimum width, because a via enclosure can
+# overhang a narrow pin.
 set met5_level [[$tech findLayer met5] getRoutingLevel]
 
 foreach layer [$tech getLayers] {
@@ -82,6 +84,31 @@ foreach layer [$tech getLayers] {
 proc below_met5 {layer} {
   global under_met5
   return [expr {$layer ne "NULL" && $under_met5($layer)}]
+}
+
+# Collect each macro's obstructions by layer, in the top's coordinates
+proc place_rect {inst x1 y1 x2 y2} {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign [$inst getLocation] x y
+  switch [$inst getOrient] {
+    R0 { return [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]] }
+    MX { return [list [expr {$x + $x1}] [expr {$y + $height - $y2}] [expr {$x + $x2}] [expr {$y + $height - $y1}]] }
+    MY { return [list [expr {$x + $width - $x2}] [expr {$y + $y1}] [expr {$x + $width - $x1}] [expr {$y + $y2}]] }
+    R180 { return [list [expr {$x + $width - $x2}] [expr {$y + $height - $y2}] [expr {$x + $width - $x1}] [expr {$y + $height - $y1}]] }
+    default { utl::error FLW 990 "[$inst getName] has orientation [$inst getOrient], which the check does not read" }
+  }
+}
+foreach inst $macros {
+  foreach obstruction [[$inst getMaster] getObstructions] {
+    set layer [$obstruction getTechLayer]
+    if {![below_met5 $layer]} {
+      continue
+    }
+    lappend obstructed($inst,[$layer getName]) [place_rect $inst [$obstruction xMin] [$obstruction yMin] \
+      [$obstruction xMax] [$obstruction yMax]]
+  }
 }
 
 # Collect each macro's pin shapes by net and layer
@@ -137,11 +164,28 @@ proc subtract {pieces cutters} {
 }
 
 # Judge one shape against every macro outline
+# The part of a shape inside an outline, less its own pin landings, is pin access when nothing
+# is left. What is left is a crossing where the macro is gate_capture or where it meets the
+# view's obstruction on that layer, and open routing otherwise.
 set crossings 0
 set crossed {}
 set examples {}
+set access 0
+set open_shapes 0
+proc overlaps {pieces rects} {
+  foreach piece $pieces {
+    lassign $piece x1 y1 x2 y2
+    foreach rect $rects {
+      lassign $rect rx1 ry1 rx2 ry2
+      if {$x1 < $rx2 && $rx1 < $x2 && $y1 < $ry2 && $ry1 < $y2} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
 proc test_shape {net layer x1 y1 x2 y2 kind} {
-  global macros macro_outline landing crossings crossed examples
+  global macros macro_outline landing obstructed crossings crossed examples access open_shapes
   if {![below_met5 $layer]} {
     return
   }
@@ -156,7 +200,15 @@ proc test_shape {net layer x1 y1 x2 y2 kind} {
     set oy2 [expr {min($y2, $my2)}]
     set key $inst,[$net getName],[$layer getName]
     set pins [expr {[info exists landing($key)] ? $landing($key) : {}}]
-    if {[llength [subtract [list [list $ox1 $oy1 $ox2 $oy2]] $pins]] == 0} {
+    set left [subtract [list [list $ox1 $oy1 $ox2 $oy2]] $pins]
+    if {[llength $left] == 0} {
+      incr access
+      continue
+    }
+    set layer_key $inst,[$layer getName]
+    set blocked [expr {[info exists obstructed($layer_key)] ? $obstructed($layer_key) : {}}]
+    if {[[$inst getMaster] getName] ne "gate_capture" && ![overlaps $left $blocked]} {
+      incr open_shapes
       continue
     }
     incr crossings
@@ -227,7 +279,7 @@ foreach net [$block getNets] {
 }
 puts "Read $shapes signal shapes and $special special shapes"
 judge macro_routing [expr {$crossings == 0 && [llength $macros] > 0}] \
-  [expr {$crossings ? "$crossings shapes below met5 over macros ($crossed), first $examples" : "no shape below met5 over [llength $macros] macros"}]
+  [expr {$crossings ? "$crossings shapes below met5 cross an obstructed area or gate_capture ($crossed), first $examples; $access pin access shapes, $open_shapes on open layers" : "no shape below met5 crosses an obstructed area of [llength $macros] macros or gate_capture; $access pin access shapes, $open_shapes on open layers"}]
 
 # Drivers of the SRAM address and mask pins
 # The distance runs from the driver's output pin to the SRAM pin, along both axes, as a wire would.

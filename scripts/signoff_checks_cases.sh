@@ -61,20 +61,24 @@ expect analog_supply "^FAIL analog_supply: .*VDDA reaches" \
 # Channels, routing over macros and SRAM drivers
 expect channels "^FAIL channels: .*35.00 um between u_bar_group2 and u_bar_group3" \
   env CHECK_ODB="$top_odb" CHECK_CASE=tests/cases/layout_bad_channel.tcl $openroad_run scripts/check_layout.tcl
-expect macro_routing "^FAIL macro_routing: .*u_saturation_ram/u_sram 1 .*u_gate_capture 1" \
-  env CHECK_ODB="$top_odb" CHECK_CASE=tests/cases/layout_bad_routing.tcl $openroad_run scripts/check_layout.tcl
+expect macro_routing_sram "^FAIL macro_routing: 1 shapes .*\(u_saturation_ram/u_sram 1\)" \
+  env CHECK_ODB="$top_odb" CHECK_CASE=tests/cases/layout_bad_routing_sram.tcl $openroad_run scripts/check_layout.tcl
+expect macro_routing_partition "^FAIL macro_routing: 1 shapes .*\(u_bar_group0 1\)" \
+  env CHECK_ODB="$top_odb" CHECK_CASE=tests/cases/layout_bad_routing_partition.tcl $openroad_run scripts/check_layout.tcl
+expect macro_routing_capture "^FAIL macro_routing: 1 shapes .*\(u_gate_capture 1\)" \
+  env CHECK_ODB="$top_odb" CHECK_CASE=tests/cases/layout_bad_routing_capture.tcl $openroad_run scripts/check_layout.tcl
 expect sram_drivers "^FAIL sram_drivers: .*worst [0-9.]+ um \(u_saturation_ram/u_sram/wmask0\[0\] from" \
   env CHECK_ODB="$top_odb" CHECK_CASE=tests/cases/layout_bad_driver.tcl $openroad_run scripts/check_layout.tcl
 
 # Keep a wire that lands on its own pin out of the count
 cases=$((cases + 1))
-if grep -q "^FAIL macro_routing: .*u_slotting_ram" "$out/macro_routing.log"; then
+if grep -q "^FAIL macro_routing: .*u_slotting_ram" "$out/macro_routing_sram.log"; then
   echo "  pin_landing MISSED: the wire on u_slotting_ram/u_sram addr1[0] was counted"
   missed=$((missed + 1))
-elif grep -q "^FAIL macro_routing: " "$out/macro_routing.log"; then
+elif grep -q "^FAIL macro_routing: " "$out/macro_routing_sram.log"; then
   echo "  pin_landing seen: no u_slotting_ram/u_sram in the macro_routing line"
 else
-  echo "  pin_landing MISSED: no macro_routing line in $out/macro_routing.log"
+  echo "  pin_landing MISSED: no macro_routing line in $out/macro_routing_sram.log"
   missed=$((missed + 1))
 fi
 
