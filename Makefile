@@ -18,6 +18,21 @@ ROTOR_ENGINE_RESULTS = build/rotor_engine/results/sky130hd/rotor_engine/base
 
 all: rotor_engine-place
 
+# Content stamps
+# A rule of this file that names $(call stamp,FILE) reruns when FILE's content changes, not its
+# date. A new stamp takes its source's date, so a fresh checkout does not redo work that make
+# finds current by date.
+STAMPS = build/stamps
+stamp = $(addprefix $(STAMPS)/,$(addsuffix .sha1,$(1)))
+
+$(STAMPS)/%.sha1: FORCE
+	@mkdir -p $(dir $@)
+	@if [ ! -f $@ ]; then sha1sum $* > $@ && touch -r $* $@; \
+	 elif ! sha1sum $* | cmp -s - $@; then sha1sum $* > $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 # Partition
 bar_group-synth:
 	$(BAR_GROUP) synth
@@ -55,7 +70,7 @@ ECO_SOURCES = flow/lib/route_eco.tcl flow/bar_group/setup.tcl flow/bar_group/clo
 .PHONY: bar_group-eco
 bar_group-eco: $(BAR_GROUP_FINAL)/6_final.gds
 
-$(BAR_GROUP_ECO1)/6_1_fill.odb: $(BAR_GROUP_RESULTS)/6_final.odb $(ECO_SOURCES)
+$(BAR_GROUP_ECO1)/6_1_fill.odb: $(BAR_GROUP_RESULTS)/6_final.odb $(call stamp,$(ECO_SOURCES))
 	mkdir -p $(BAR_GROUP_ECO1)
 	for kind in odb sdc spef; do cp $(BAR_GROUP_RESULTS)/6_final.$$kind $(BAR_GROUP_ECO1)/6_0_routed.$$kind || exit 1; done
 	ECO_SETUP_TCL=flow/bar_group/setup.tcl ECO_EDIT_TCL=flow/bar_group/clock_eco.tcl ECO_SETUP_MARGIN=0.4 \
@@ -65,7 +80,7 @@ $(BAR_GROUP_ECO1)/6_1_fill.odb: $(BAR_GROUP_RESULTS)/6_final.odb $(ECO_SOURCES)
 $(BAR_GROUP_ECO1)/6_final.gds: $(BAR_GROUP_ECO1)/6_1_fill.odb
 	$(BAR_GROUP_ECO) FLOW_VARIANT=eco1 do-6_report do-gds
 
-$(BAR_GROUP_FINAL)/6_1_fill.odb: $(BAR_GROUP_ECO1)/6_final.gds $(ECO_SOURCES)
+$(BAR_GROUP_FINAL)/6_1_fill.odb: $(BAR_GROUP_ECO1)/6_final.gds $(call stamp,$(ECO_SOURCES))
 	mkdir -p $(BAR_GROUP_FINAL)
 	for kind in odb spef; do cp $(BAR_GROUP_ECO1)/6_final.$$kind $(BAR_GROUP_FINAL)/6_0_routed.$$kind || exit 1; done
 	cp $(BAR_GROUP_ECO1)/6_1_fill.sdc $(BAR_GROUP_FINAL)/6_0_routed.sdc
@@ -89,7 +104,7 @@ ROTOR_ENGINE_FINAL = build/rotor_engine/results/sky130hd/rotor_engine/eco2
 .PHONY: rotor_engine-eco
 rotor_engine-eco: $(ROTOR_ENGINE_FINAL)/6_final.gds
 
-$(ROTOR_ENGINE_ECO1)/6_1_fill.odb: $(ROTOR_ENGINE_RESULTS)/6_final.odb flow/lib/extract.tcl flow/lib/route_eco.tcl flow/rotor_engine/setup.tcl flow/rotor_engine/antenna_eco.tcl
+$(ROTOR_ENGINE_ECO1)/6_1_fill.odb: $(ROTOR_ENGINE_RESULTS)/6_final.odb $(call stamp,flow/lib/extract.tcl flow/lib/route_eco.tcl flow/rotor_engine/setup.tcl flow/rotor_engine/antenna_eco.tcl)
 	mkdir -p $(ROTOR_ENGINE_ECO1)
 	for kind in odb sdc spef; do cp $(ROTOR_ENGINE_RESULTS)/6_final.$$kind $(ROTOR_ENGINE_ECO1)/6_0_routed.$$kind || exit 1; done
 	EXTRACT_ODB=$(ROTOR_ENGINE_ECO1)/6_0_routed.odb EXTRACT_PREFIX=$(ROTOR_ENGINE_ECO1)/6_0_routed \
@@ -104,7 +119,7 @@ $(ROTOR_ENGINE_ECO1)/6_final.odb: $(ROTOR_ENGINE_ECO1)/6_1_fill.odb
 
 # The second round extracts the first round's result, so that the buffers that the first added
 # are repaired on their own routed wires.
-$(ROTOR_ENGINE_FINAL)/6_1_fill.odb: $(ROTOR_ENGINE_ECO1)/6_final.odb flow/lib/extract.tcl flow/lib/route_eco.tcl flow/rotor_engine/setup.tcl
+$(ROTOR_ENGINE_FINAL)/6_1_fill.odb: $(ROTOR_ENGINE_ECO1)/6_final.odb $(call stamp,flow/lib/extract.tcl flow/lib/route_eco.tcl flow/rotor_engine/setup.tcl)
 	mkdir -p $(ROTOR_ENGINE_FINAL)
 	for kind in odb sdc spef; do cp $(ROTOR_ENGINE_ECO1)/6_final.$$kind $(ROTOR_ENGINE_FINAL)/6_0_routed.$$kind || exit 1; done
 	EXTRACT_ODB=$(ROTOR_ENGINE_FINAL)/6_0_routed.odb EXTRACT_PREFIX=$(ROTOR_ENGINE_FINAL)/6_0_routed \
@@ -126,7 +141,7 @@ bar_group-clean_%:
 # that the top's flow is not run again for a partition whose abstract stays the same.
 bar_group-abstract: build/bar_group/abstract/views.done
 
-build/bar_group/abstract/views.done: $(BAR_GROUP_FINAL)/6_final.gds flow/lib/views.tcl
+build/bar_group/abstract/views.done: $(BAR_GROUP_FINAL)/6_final.gds $(call stamp,flow/lib/views.tcl)
 	rm -rf build/bar_group/abstract/new
 	mkdir -p build/bar_group/abstract/new
 	for corner in slow typical fast; do \
@@ -194,26 +209,38 @@ rotor_engine-clean_%:
 .PHONY: handoff bar_group-handoff rotor_engine-handoff
 handoff: bar_group-handoff rotor_engine-handoff
 
-bar_group-handoff: bar_group-abstract
-	mkdir -p build/handoff/bar_group
+# Hand-off views of a level, after its timing views
+# Each level hands over GDS, LEF, Liberty at three corners, the netlist with and without supply
+# pins, SPEF from the kit's rules at three corners and the SDC of each mode. The partition's
+# LEF and Liberty are the abstract that the top was built with.
+define handoff_views
+	mkdir -p build/handoff/$(1)
+	cp $(2)/6_final.gds build/handoff/$(1)/$(1).gds
+	NETLIST_ODB=$(2)/6_final.odb NETLIST_PREFIX=build/handoff/$(1)/$(1) \
+	  openroad -no_splash -exit -threads 2 flow/lib/netlists.tcl
+	EXTRACT_ODB=$(2)/6_final.odb EXTRACT_PREFIX=build/handoff/$(1)/$(1) EXTRACT_CORNERS="slow typical fast" \
+	  openroad -no_splash -exit -threads 12 flow/lib/extract.tcl
+	cat constraints/$(1)_func_case.sdc constraints/$(1)_func.sdc > build/handoff/$(1)/$(1)_func.sdc
+	cp constraints/$(1)_shift.sdc build/handoff/$(1)/$(1)_shift.sdc
+endef
+
+bar_group-handoff: build/handoff/bar_group/views.done
+
+build/handoff/bar_group/views.done: build/bar_group/abstract/views.done $(call stamp,flow/lib/netlists.tcl flow/lib/extract.tcl)
+	$(call handoff_views,bar_group,$(BAR_GROUP_FINAL))
 	cp build/bar_group/abstract/bar_group.lef build/bar_group/abstract/bar_group_*.lib build/handoff/bar_group/
-	cp $(BAR_GROUP_FINAL)/6_final.gds build/handoff/bar_group/bar_group.gds
-	cp $(BAR_GROUP_FINAL)/6_final.v build/handoff/bar_group/bar_group.v
-	cp $(BAR_GROUP_FINAL)/6_final.spef build/handoff/bar_group/bar_group.spef
-	cat constraints/bar_group_func_case.sdc constraints/bar_group_func.sdc > build/handoff/bar_group/bar_group.sdc
+	touch $@
 
-rotor_engine-handoff: build/handoff/rotor_engine/rotor_engine.lef
-	cp $(ROTOR_ENGINE_FINAL)/6_final.gds build/handoff/rotor_engine/rotor_engine.gds
-	cp $(ROTOR_ENGINE_FINAL)/6_final.v build/handoff/rotor_engine/rotor_engine.v
-	cp $(ROTOR_ENGINE_FINAL)/6_final.spef build/handoff/rotor_engine/rotor_engine.spef
-	cat constraints/rotor_engine_func_case.sdc constraints/rotor_engine_func.sdc > build/handoff/rotor_engine/rotor_engine.sdc
+rotor_engine-handoff: build/handoff/rotor_engine/views.done
 
-build/handoff/rotor_engine/rotor_engine.lef: $(ROTOR_ENGINE_FINAL)/6_final.gds flow/lib/views.tcl
-	mkdir -p build/handoff/rotor_engine
+build/handoff/rotor_engine/views.done: $(ROTOR_ENGINE_FINAL)/6_final.gds $(call stamp,flow/lib/views.tcl flow/lib/netlists.tcl flow/lib/extract.tcl)
+	$(call handoff_views,rotor_engine,$(ROTOR_ENGINE_FINAL))
 	for corner in slow typical fast; do \
 	  VIEW_LEVEL=rotor_engine VIEW_CORNER=$$corner VIEW_RESULTS=$(ROTOR_ENGINE_FINAL) VIEW_DIR=build/handoff/rotor_engine \
+	    VIEW_SPEF_PREFIX=build/handoff/rotor_engine/rotor_engine \
 	    openroad -no_splash -exit -threads 2 flow/lib/views.tcl || exit 1; \
 	done
+	touch $@
 
 $(ROTOR_ENGINE_RESULTS)/6_final.odb: sram-views bar_group-abstract
 	$(ROTOR_ENGINE) finish

@@ -364,6 +364,18 @@ if {[catch {
   judge_class sram_read "SRAM read data" [list [list -through $sram_outputs]]
   judge_class sram_input "SRAM inputs" [list [list -to $sram_inputs]]
 
+  # Each SRAM's half-cycle read and its write and address inputs
+  foreach sram $srams {
+    set sram_name [lindex [split [get_full_name $sram] /] 0]
+    set outputs [get_pins -quiet -of_objects $sram -filter "direction == output"]
+    set inputs [lmap pin [get_pins -quiet -of_objects $sram -filter "direction == input"] {
+      if {[get_property $pin name] in {clk0 clk1}} continue
+      set pin
+    }]
+    judge_class ${sram_name}_read "$sram_name read data" [list [list -through $outputs]]
+    judge_class ${sram_name}_input "$sram_name inputs" [list [list -to $inputs]]
+  }
+
   # Partition boundary in both directions
   say "timing the partition boundary"
   set boundary_inputs {}

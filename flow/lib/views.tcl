@@ -21,7 +21,11 @@ if {$level eq "rotor_engine"} {
 # Read the routed level and its extracted parasitics
 set results $::env(VIEW_RESULTS)
 read_db $results/6_final.odb
-read_spef $results/6_final.spef
+if {[info exists ::env(VIEW_SPEF_PREFIX)]} {
+  read_spef $::env(VIEW_SPEF_PREFIX)_$corner.spef
+} else {
+  read_spef $results/6_final.spef
+}
 
 # Time the level alone through its built tree
 # Only the clocks are set: the user's constraints add uncertainty, derates, drive and load,
