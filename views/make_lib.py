@@ -39,6 +39,14 @@ corners = {
         ]),
 }
 
+provenance = [
+    "Only the slow corner's clock-to-output and setup time of 8.7 ns come from the data sheet.",
+    "Every other figure in this view is this project's assumption, to be confirmed by the macro's",
+    "owner: the hold times, the typical and fast clock-to-output and setup times, the output",
+    "transitions, the pin capacitances and load limits, and the digital supply current of 3 mA",
+    "that the power analysis counts.",
+]
+
 def table(a, b):
     return f'values ("{a}, {b}", \\\n                             "{a}, {b}");'
 
@@ -54,6 +62,9 @@ for name, c in corners.items():
     w("")
     w("/*")
     for n in c["notes"]:
+        w(f"   {n}")
+    w("")
+    for n in provenance:
         w(f"   {n}")
     w("*/")
     w("")
