@@ -573,16 +573,24 @@ Each clock port drives its trunk through a strong buffer beside its pin, so
 that the port's own driver does not see the trunk's wire. The top's SRAM,
 ``gate_capture`` and partition clock pins are kept off the tree builder, which
 would put them on a tree of their own with the clock gates. Once the register
-tree is built, each SRAM and ``gate_capture`` clock pin gets a clock buffer
-beside it, fed from the parent of the nearest register leaf, so that the pin
-is clocked with its interface registers. Each partition's clock pin is taken
+tree is built, each macro clock pin gets a clock buffer beside it. The
+``gate_capture`` pin's buffer is fed from the parent of the nearest register
+leaf. An SRAM pin's buffer starts on the nearest leaf and moves up the tree
+until the pin is clocked with the registers that capture that port's read
+data, before and again after the clock net repair buffers its wire, because a
+fixed level left the coupling SRAMs' ``clk0`` up to 0.86 ns after their
+read-back registers. Each partition's clock pin is taken
 from as high up the tree as its own insertion delay (2.9 ns at the slow
 corner) asks for, so that the partition's registers are clocked with the
 top's. A clock gate with at most 32 registers drives them directly and is fed
 like a leaf buffer, because the tree builder clocked such gates about 1.9 ns
 before the registers and the gating check on their enables failed. In the
 partition, clock leaves more than 0.15 ns later than the mean are fed from
-one level higher where that brings them closer to the mean.
+one level higher where that brings them closer to the mean. A gated group of
+9 to 32 registers is split by place into clusters of at most 10, each behind
+its own clock buffer, and a register that the tree builder left on a net that
+also drives clock buffers joins the nearest leaf, because both saw more than
+the 150 ps of clock slew that the typical corner allows.
 
 In the partition the tree builder clocks the gated state rings about 0.4 ns
 before the ungated registers. The segment select registers (``upper_segment``,

@@ -29,6 +29,34 @@ proc gated_subtree {net} {
   return [list $registers $buffers]
 }
 
+# Split registers by place into clusters of at most a given size
+# Each split halves the set across its wider spread.
+proc register_clusters {registers size} {
+  if {[llength $registers] <= $size} {
+    return [list $registers]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $registers {
+    lassign [box_centre [[$iterm getInst] getBBox]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed {}
+  foreach iterm $registers x $xs y $ys {
+    lappend keyed [list [expr {$axis == 0 ? $x : $y}] $iterm]
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $entry 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [register_clusters [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                 [register_clusters [lrange $sorted $half end] $size]]
+}
+
 set gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
@@ -62,23 +90,25 @@ foreach gate $gates {
 
   # Buffer a larger group beside its registers, a level higher up the tree
   # Driven by the gate alone, 18 to 32 registers saw 421 ps of clock slew at the typical corner,
-  # and 255 ps behind a clkbuf_8, where registers spread over 200 um.
+  # and 255 ps behind a clkbuf_8, where registers spread over 200 um. One clkbuf_16 for 19
+  # parameter registers still gave 196 ps, so the group is split by place into clusters of at
+  # most 10, each with a buffer at its centre.
   if {[llength $registers] > 8} {
-    set x 0
-    set y 0
-    foreach iterm $registers {
-      lassign [box_centre [[$iterm getInst] getBBox]] register_x register_y
-      set x [expr {$x + $register_x}]
-      set y [expr {$y + $register_y}]
-    }
-    set location [list [ord::dbu_to_microns [expr {$x / [llength $registers]}]] \
-      [ord::dbu_to_microns [expr {$y / [llength $registers]}]]]
     estimate_parasitics -placement
-    set loads {}
-    foreach iterm $registers {
-      lappend loads [sta_pin $iterm]
+    foreach cluster [register_clusters $registers 10] {
+      set x 0
+      set y 0
+      set loads {}
+      foreach iterm $cluster {
+        lassign [box_centre [[$iterm getInst] getBBox]] register_x register_y
+        set x [expr {$x + $register_x}]
+        set y [expr {$y + $register_y}]
+        lappend loads [sta_pin $iterm]
+      }
+      set location [list [ord::dbu_to_microns [expr {$x / [llength $cluster]}]] \
+        [ord::dbu_to_microns [expr {$y / [llength $cluster]}]]]
+      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $loads -location $location -buffer_name gate_clock_buffer
     }
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $loads -location $location -buffer_name gate_clock_buffer
     set upper [net_driver $parent]
     if {$upper ne "NULL" && [string match *clkbuf* [[[$upper getInst] getMaster] getName]]} {
       set parent [[[$upper getInst] findITerm A] getNet]

@@ -102,39 +102,114 @@ proc beside_pin {inst iterm} {
   return [list $x $y]
 }
 
+# Find the registers that capture an SRAM port's read data
+# The data pins may reach them through buffers.
+proc capture_clock_pins {inst port} {
+  set frontier {}
+  foreach iterm [$inst getITerms] {
+    if {[regexp "^dout$port\\\[" [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend frontier [$iterm getNet]
+    }
+  }
+  set pins {}
+  for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach load [$net getITerms] {
+        if {[$load getIoType] ne "INPUT"} {
+          continue
+        }
+        set load_inst [$load getInst]
+        set master [[$load_inst getMaster] getName]
+        if {[regexp {__(buf|clkbuf)_} $master]} {
+          lappend next [[$load_inst findITerm X] getNet]
+        } elseif {[set clock [$load_inst findITerm CLK]] ne "NULL"} {
+          lappend pins $clock
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $pins
+}
+
+proc mean_arrival {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [get_property [sta_pin $iterm] arrival_max_rise]}]
+  }
+  return [expr {$total / max(1, [llength $iterms])}]
+}
+
 # Join each macro clock pin through a buffer beside it
-# An SRAM or gate_capture pin is fed from the parent of the nearest leaf, so that it is clocked
-# with its interface registers. A partition's pin climbs from the nearest leaf until it is early
-# by the partition's own insertion delay.
+# A partition's pin climbs from the nearest leaf until it is early by the partition's own
+# insertion delay. An SRAM pin climbs from the nearest leaf until it is clocked with its
+# capture registers, since a fixed level put the coupling SRAMs' clk0 up to 0.86 ns after their
+# read-back registers. gate_capture is fed from the parent of the nearest leaf.
+set macro_targets {}
+set macro_captures {}
 foreach entry $::detached_clock_pins {
   lassign $entry inst_name pin_name
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin_name]
-  set net [nearest_leaf $iterm]
-  if {[[$inst getMaster] getName] eq "bar_group"} {
-    $iterm connect $net
-    estimate_parasitics -placement
-    while {[get_property [sta_pin $iterm] arrival_max_rise] > $target && [set driver [net_driver $net]] ne "NULL"} {
+  set master [[$inst getMaster] getName]
+  set captures {}
+  if {[regexp {^clk([01])$} $pin_name -> port] && [string match sky130_sram_* $master]} {
+    set captures [capture_clock_pins $inst $port]
+  }
+  if {[llength $captures]} {
+    set net [nearest_leaf $iterm]
+    set pin_target [mean_arrival $captures]
+  } else {
+    set net [nearest_leaf $iterm]
+    set pin_target $target
+    if {$master ne "bar_group"} {
+      set net [[[[net_driver $net] getInst] findITerm A] getNet]
+    }
+  }
+
+  # Buffer the pin, then move the buffer up the tree while the pin is late
+  # An SRAM pin aims 0.15 ns ahead of its registers, because the clock net repair below buffers
+  # its long wire, and takes the closer of the last two levels.
+  lassign [beside_pin $inst $iterm] x y
+  $iterm connect $net
+  estimate_parasitics -placement
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [list [sta_pin $iterm]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name macro_clock_buffer
+  set buffer_input [[[net_driver [$iterm getNet]] getInst] findITerm A]
+  estimate_parasitics -placement
+  if {[llength $captures]} {
+    set pin_target [expr {$pin_target - 0.15}]
+  }
+  if {$master eq "bar_group" || [llength $captures]} {
+    set previous ""
+    while {[set arrival [get_property [sta_pin $iterm] arrival_max_rise]] > $pin_target
+           && [set driver [net_driver $net]] ne "NULL"} {
       set parent [[[$driver getInst] findITerm A] getNet]
       if {[net_driver $parent] eq "NULL"} {
         break
       }
+      set previous [list $net $arrival]
       set net $parent
-      $iterm disconnect
-      $iterm connect $net
+      $buffer_input disconnect
+      $buffer_input connect $net
       estimate_parasitics -placement
     }
-  } else {
-    set net [[[[net_driver $net] getInst] findITerm A] getNet]
-    $iterm connect $net
-    estimate_parasitics -placement
+    set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+    if {[llength $captures] && $previous ne ""
+        && [lindex $previous 1] - $pin_target < $pin_target - $arrival} {
+      set net [lindex $previous 0]
+      $buffer_input disconnect
+      $buffer_input connect $net
+      estimate_parasitics -placement
+    }
   }
-  lassign [beside_pin $inst $iterm] x y
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [list [sta_pin $iterm]] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name macro_clock_buffer
-  estimate_parasitics -placement
-  utl::info FLW 946 [format "%s/%s from %s, clock arrival %.3f ns" $inst_name $pin_name [$net getName] \
-    [get_property [sta_pin $iterm] arrival_max_rise]]
+  dict set macro_targets $inst_name/$pin_name $pin_target
+  if {[llength $captures]} {
+    dict set macro_captures $inst_name/$pin_name $captures
+  }
+  utl::info FLW 946 [format "%s/%s from %s, clock arrival %.3f ns, target %.3f ns" $inst_name $pin_name [$net getName] \
+    [get_property [sta_pin $iterm] arrival_max_rise] $pin_target]
 }
 global_connect
 
@@ -144,9 +219,52 @@ global_connect
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 600
 estimate_parasitics -placement
+
+# Move each late SRAM clock up the tree again after the repair
+# The repair buffers the long wire to the pin, which made some SRAM pins up to 0.45 ns later
+# than their capture registers. The first buffer of the chain moves to the parent net while
+# that brings the pin closer to the registers' mean arrival.
+dict for {key captures} $macro_captures {
+  set pin_name [lindex [split $key /] end]
+  set inst_name [join [lrange [split $key /] 0 end-1] /]
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set target_arrival [mean_arrival $captures]
+  set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+  while {$arrival - $target_arrival > 0.15} {
+    # Find the chain's first buffer, the load of a net with other loads
+    set head [[[net_driver [$iterm getNet]] getInst] findITerm A]
+    while {[set driver [net_driver [$head getNet]]] ne "NULL"
+           && [llength [[$head getNet] getITerms]] == 2
+           && [regexp {__(clkbuf|buf)_} [[[$driver getInst] getMaster] getName]]} {
+      set head [[$driver getInst] findITerm A]
+    }
+    set attach [$head getNet]
+    set driver [net_driver $attach]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    if {$parent eq "NULL" || [net_driver $parent] eq "NULL"} {
+      break
+    }
+    $head disconnect
+    $head connect $parent
+    estimate_parasitics -placement
+    set moved [get_property [sta_pin $iterm] arrival_max_rise]
+    if {abs($moved - $target_arrival) >= abs($arrival - $target_arrival)} {
+      $head disconnect
+      $head connect $attach
+      estimate_parasitics -placement
+      break
+    }
+    set arrival $moved
+  }
+  dict set macro_targets $key $target_arrival
+}
+
 foreach entry $::detached_clock_pins {
   lassign $entry inst_name pin_name
   set pin [sta_pin [[$block findInst $inst_name] findITerm $pin_name]]
-  utl::info FLW 947 [format "%s/%s clock arrival %.3f ns after clock net repair" $inst_name $pin_name \
-    [get_property $pin arrival_max_rise]]
+  utl::info FLW 947 [format "%s/%s clock arrival %.3f ns after clock net repair, target %.3f ns" $inst_name $pin_name \
+    [get_property $pin arrival_max_rise] [dict get $macro_targets $inst_name/$pin_name]]
 }

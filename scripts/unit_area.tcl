@@ -1,0 +1,30 @@
+# Cells and area per unit
+
+# Group the standard cells of a database by their top-level instance
+# Cells without a unit prefix (tree, repair and port buffers) are counted as the level's own.
+# Fill, tap and decap cells are left out.
+read_db $::env(AREA_ODB)
+set block [ord::get_db_block]
+set cells {}
+set area {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {__(fill|tap|decap|tapvpwrvgnd)} [$master getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  set unit [expr {[string first / $name] > 0 ? [lindex [split $name /] 0] : "(level)"}]
+  regsub {\[[0-9]+\]$|[0-9]+$} $unit {} unit
+  dict incr cells $unit
+  dict set area $unit [expr {[dict exists $area $unit] ? [dict get $area $unit] : 0.0}]
+  dict set area $unit [expr {[dict get $area $unit] + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set total_cells 0
+set total_area 0.0
+puts [format "%-24s %8s %12s" unit cells "area um2"]
+foreach unit [lsort [dict keys $cells]] {
+  puts [format "%-24s %8d %12.0f" $unit [dict get $cells $unit] [dict get $area $unit]]
+  incr total_cells [dict get $cells $unit]
+  set total_area [expr {$total_area + [dict get $area $unit]}]
+}
+puts [format "%-24s %8d %12.0f" total $total_cells $total_area]
