@@ -44,6 +44,7 @@ step scan_flush scripts/scan_flush.sh
 step reset_xcheck scripts/reset_xcheck.sh
 step flat_timing scripts/flat_timing.sh build/flat_timing
 step layout_checks scripts/signoff_checks.sh
+step analog_supply_lvs scripts/lvs_supply_excerpt.sh
 
 if [ ${#failed[@]} -ne 0 ]; then
   echo "signoff: failed: ${failed[*]}"

@@ -82,6 +82,17 @@ else
   missed=$((missed + 1))
 fi
 
+# Analog supplies in the top's LVS extraction
+if [[ -d build/signoff/rotor_engine/lvs ]]; then
+  tests/cases/lvs_bad_supply_short.sh build/signoff/rotor_engine/lvs "$out/lvs_bad_supply_short"
+  expect analog_supply_lvs "^FAIL analog_supply_lvs: VDDA net .* other connections" \
+    env LVS_DIR="$out/lvs_bad_supply_short" scripts/lvs_supply_excerpt.sh
+else
+  echo "  analog_supply_lvs MISSED: no sign-off LVS extraction in build/signoff/rotor_engine/lvs"
+  cases=$((cases + 1))
+  missed=$((missed + 1))
+fi
+
 # Drop split
 expect drop_partition "^FAIL drop_partition: 1.80% in bar_group" \
   python3 scripts/check_drop.py --partition tests/cases/drop_bad_partition_bar_group.json \
