@@ -1,6 +1,11 @@
 # Rotor engine placement repair
 
 source flow/lib/timing.tcl
+
+# Keep the platform's excluded cells out of the repair
+# The hook's own repair_design otherwise took sky130_fd_sc_hd__probe_p_8, whose output pin
+# lies on met5, as a buffer, and global route stopped with GRT-0029.
+set_dont_use $::env(DONT_USE_CELLS)
 source flow/rotor_engine/sram_drivers.tcl
 
 # Repair setup on the legal placement
