@@ -7,44 +7,57 @@ results_bar=build/bar_group/results/sky130hd/bar_group/eco2
 results_top=build/rotor_engine/results/sky130hd/rotor_engine/eco2
 failed=()
 
-# Run one step, log it and remember a failure
-step() {
+# Start one step in the background, logged on its own
+declare -A pids
+start() {
   local name=$1
   shift
-  echo "signoff: $name"
-  if "$@" > build/signoff_logs/$name.log 2>&1; then
-    echo "signoff: $name passed"
-  else
-    echo "signoff: $name FAILED (build/signoff_logs/$name.log)"
-    failed+=("$name")
-  fi
-  tail -n 3 build/signoff_logs/$name.log
+  echo "signoff: $name started"
+  "$@" > build/signoff_logs/$name.log 2>&1 &
+  pids[$name]=$!
 }
 
-# Run the command at each level, the partition first
-step signoff_bar_group signoff run signoff/bar_group.toml --out build/signoff/bar_group
-step signoff_rotor_engine signoff run signoff/rotor_engine.toml --out build/signoff/rotor_engine
+# Wait for every started step and remember each failure
+finish() {
+  for name in "${!pids[@]}"; do
+    if wait "${pids[$name]}"; then
+      echo "signoff: $name passed"
+    else
+      echo "signoff: $name FAILED (build/signoff_logs/$name.log)"
+      failed+=("$name")
+    fi
+    tail -n 3 build/signoff_logs/$name.log
+  done
+  pids=()
+}
+
+# Run the command at both levels side by side
+start signoff_bar_group signoff run signoff/bar_group.toml --out build/signoff/bar_group
+start signoff_rotor_engine signoff run signoff/rotor_engine.toml --out build/signoff/rotor_engine
 
 # Trace the chains in the final databases
-step chains_bar_group env CHECK_ODB=$results_bar/6_final.odb \
+start chains_bar_group env CHECK_ODB=$results_bar/6_final.odb \
   SCAN_CHAINS="$(sed -n 's/^export SCAN_CHAINS = //p' flow/bar_group/config.mk)" \
   openroad -no_splash -exit -threads 2 scripts/check_chains.tcl
-step chains_rotor_engine env CHECK_ODB=$results_top/6_final.odb \
+start chains_rotor_engine env CHECK_ODB=$results_top/6_final.odb \
   SCAN_CHAINS="$(sed -n 's/^export SCAN_CHAINS = //p' flow/rotor_engine/config.mk)" \
   openroad -no_splash -exit -threads 2 scripts/check_chains.tcl
 
 # Measure the clock balance at the macros
 for corner in slow fast; do
-  step clock_balance_$corner env CHECK_CORNER=$corner CHECK_ODB=$results_top/6_final.odb \
+  start clock_balance_$corner env CHECK_CORNER=$corner CHECK_ODB=$results_top/6_final.odb \
     CHECK_SPEF=$results_top/6_final.spef openroad -no_splash -exit -threads 2 scripts/clock_balance.tcl
 done
 
-# Run the own scripts
-step scan_flush scripts/scan_flush.sh
-step reset_xcheck scripts/reset_xcheck.sh
-step flat_timing scripts/flat_timing.sh build/flat_timing
-step layout_checks scripts/signoff_checks.sh
-step analog_supply_lvs scripts/lvs_supply_excerpt.sh
+finish
+
+# Run the own scripts, which read the sign-off netlists, parasitics and reports
+start scan_flush scripts/scan_flush.sh
+start reset_xcheck scripts/reset_xcheck.sh
+start flat_timing scripts/flat_timing.sh build/flat_timing
+start layout_checks scripts/signoff_checks.sh
+start analog_supply_lvs scripts/lvs_supply_excerpt.sh
+finish
 
 if [ ${#failed[@]} -ne 0 ]; then
   echo "signoff: failed: ${failed[*]}"

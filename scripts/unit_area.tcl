@@ -13,8 +13,12 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  set unit [expr {[string first / $name] > 0 ? [lindex [split $name /] 0] : "(level)"}]
+  set unit [lindex [split $name /] 0]
+  if {[string first / $name] < 0 || ![regexp {^(u_|g_)} $unit]} {
+    set unit "(level)"
+  }
   regsub {\[[0-9]+\]$|[0-9]+$} $unit {} unit
+  regsub {^g_row\\\[[0-9]+\\\]\.} $unit {} unit
   dict incr cells $unit
   dict set area $unit [expr {[dict exists $area $unit] ? [dict get $area $unit] : 0.0}]
   dict set area $unit [expr {[dict get $area $unit] + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
