@@ -103,7 +103,8 @@ proc beside_pin {inst iterm} {
 }
 
 # Find the registers that capture an SRAM port's read data
-# The data pins may reach them through buffers.
+# The data pins may reach them through buffers, up to six of them on run 25, the same depth
+# that the clock balance check follows.
 proc capture_clock_pins {inst port} {
   set frontier {}
   foreach iterm [$inst getITerms] {
@@ -112,7 +113,7 @@ proc capture_clock_pins {inst port} {
     }
   }
   set pins {}
-  for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
     set next {}
     foreach net $frontier {
       foreach load [$net getITerms] {
