@@ -121,7 +121,8 @@ $(ROTOR_ENGINE_ECO1)/6_final.odb: $(ROTOR_ENGINE_ECO1)/6_1_fill.odb
 # are repaired on their own routed wires.
 $(ROTOR_ENGINE_FINAL)/6_1_fill.odb: $(ROTOR_ENGINE_ECO1)/6_final.odb $(call stamp,flow/lib/extract.tcl flow/lib/route_eco.tcl flow/rotor_engine/setup.tcl)
 	mkdir -p $(ROTOR_ENGINE_FINAL)
-	for kind in odb sdc spef; do cp $(ROTOR_ENGINE_ECO1)/6_final.$$kind $(ROTOR_ENGINE_FINAL)/6_0_routed.$$kind || exit 1; done
+	for kind in odb spef; do cp $(ROTOR_ENGINE_ECO1)/6_final.$$kind $(ROTOR_ENGINE_FINAL)/6_0_routed.$$kind || exit 1; done
+	cp $(ROTOR_ENGINE_ECO1)/6_1_fill.sdc $(ROTOR_ENGINE_FINAL)/6_0_routed.sdc
 	EXTRACT_ODB=$(ROTOR_ENGINE_FINAL)/6_0_routed.odb EXTRACT_PREFIX=$(ROTOR_ENGINE_FINAL)/6_0_routed \
 	  openroad -no_splash -exit -threads 12 flow/lib/extract.tcl
 	ECO_SETUP_TCL=flow/rotor_engine/setup.tcl ECO_CORNER_SPEF=1 \
