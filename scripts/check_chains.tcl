@@ -75,8 +75,9 @@ proc next_in_chain {net port} {
 }
 
 # Trace a scan enable back through its buffer tree
+# Hold repair on the routed top left scan enable trees up to about 20 buffers deep.
 proc enable_port {net} {
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
