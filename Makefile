@@ -286,8 +286,15 @@ unit:
 # The partition runs to GDS first, its views feed the top, and then the command and the own
 # scripts judge both levels.
 .PHONY: signoff signoff-cases
-signoff: bar_group-eco bar_group-abstract rotor_engine-eco handoff
+signoff: bar_group-eco bar_group-abstract rotor_engine-eco handoff build/bar_group/synth.v build/rotor_engine/synth.v
 	scripts/signoff_all.sh
+
+# Synthesized netlists that sign-off compares and simulates
+build/bar_group/synth.v: $(BAR_GROUP_FINAL)/6_final.gds
+	cp $(BAR_GROUP_RESULTS)/1_2_yosys.v $@
+
+build/rotor_engine/synth.v: $(ROTOR_ENGINE_FINAL)/6_final.gds
+	cp $(ROTOR_ENGINE_RESULTS)/1_2_yosys.v $@
 
 # Each own script must fail on its bad cases
 signoff-cases:

@@ -31,11 +31,10 @@ finish() {
   pids=()
 }
 
-# Run the command at both levels side by side
+# Run the command at the partition first, since the top's LVS reads the partition's verdict
 start signoff_bar_group signoff run signoff/bar_group.toml --out build/signoff/bar_group
-start signoff_rotor_engine signoff run signoff/rotor_engine.toml --out build/signoff/rotor_engine
 
-# Trace the chains in the final databases
+# Trace the chains in the final databases meanwhile
 start chains_bar_group env CHECK_ODB=$results_bar/6_final.odb \
   SCAN_CHAINS="$(sed -n 's/^export SCAN_CHAINS = //p' flow/bar_group/config.mk)" \
   openroad -no_splash -exit -threads 2 scripts/check_chains.tcl
@@ -49,6 +48,8 @@ for corner in slow fast; do
     CHECK_SPEF=$results_top/6_final.spef openroad -no_splash -exit -threads 2 scripts/clock_balance.tcl
 done
 
+finish
+start signoff_rotor_engine signoff run signoff/rotor_engine.toml --out build/signoff/rotor_engine
 finish
 
 # Run the own scripts, which read the sign-off netlists, parasitics and reports
