@@ -33,7 +33,7 @@ First review
      - The partition solves for the increment and keeps 32-bit segment
        currents, with their 18 most significant bits as operands.
      - model test ``test_free_decay_follows_exponential``, bench run ``decay``
-     - passes at 3274cac
+     - passes at b65e16b (model tests and RTL bench)
    * - R2
      - The stator current misses the rotor's reply for a whole step, so a
        volt-second step gives 7% of the correct first-step change.
@@ -41,21 +41,21 @@ First review
      - The stator model solves with the transient inductance
        (L_s + K)^-1, with K loaded as parameters.
      - model test ``test_volt_second_step_gives_transient_current``, bench run ``vstep``
-     - passes at 3274cac
+     - passes at b65e16b (model tests and RTL bench)
    * - R3
      - The block pivots D_k were undefined, and D_k = T_k,k gives a wrong
        solution for two segments.
      - minor
      - The specification states D_k = T_k,k - T_k,k-1 D_k-1^-1 T_k-1,k.
      - model test ``test_factors_match_direct_solve`` (S = 4, 5, 6) and ``test_diagonal_pivots_are_caught``
-     - passes at 3274cac
+     - passes at b65e16b (model tests and RTL bench)
    * - R4
      - The 24-bit stator current does not fit an 18-bit operand.
      - minor
      - Each drive product uses two partial products, counted in phase D of
        the partition schedule.
      - bench run ``workload`` (``step_cycles``), bench run ``saturation``
-     - passes at 3274cac
+     - passes at b65e16b (model tests and RTL bench)
    * - R5
      - Some SRAM pins are not on the sides the plan first gave.
      - minor
@@ -70,33 +70,33 @@ First review
      - Either reset empties both FIFOs, through synchronized flags and a
        synchronous clear on the other side.
      - bench runs ``reset_min``, ``reset_main``, ``reset_host``
-     - passes at 3274cac
+     - passes at b65e16b (model tests and RTL bench)
    * - R7
      - A host reset or a truncated packet leaves the parser out of frame.
      - serious
      - Sync code, length, checksum, a 1,024-cycle quiet time-out with an
        error reply, and a host reset aborts the packet.
      - bench run ``packets``
-     - passes at 3274cac
+     - passes at b65e16b (model tests and RTL bench)
    * - R8
      - A load that follows a stop lands inside the running step.
      - serious
      - Tables and factors are written only while idle. A load after STOP
        waits for the step to end.
      - bench run ``stop_load``
-     - passes at 3274cac
+     - passes at b65e16b (model tests and RTL bench)
    * - R9
      - Angle index 63 reads the next bar's word.
      - minor
      - The upper point is {bar, (a + 1) mod 64}.
      - bench run ``angle63``
-     - passes at 3274cac
+     - passes at b65e16b (model tests and RTL bench)
    * - R10
      - An overrun starts the next step over the running one.
      - minor
      - The start is held until the step is done, and a sticky bit is set.
      - bench run ``overrun``
-     - passes at 3274cac
+     - passes at b65e16b (model tests and RTL bench)
    * - R11
      - The spine could not carry the north-south traffic.
      - serious
@@ -156,7 +156,7 @@ Second review
        block-tridiagonal resistance. The history pass takes two products per
        segment, so the step closes in 150 cycles only at S = 4.
      - model test ``test_constant_drive_spreads_by_conductance``
-     - passes at 3274cac
+     - passes at b65e16b (model tests and RTL bench)
    * - R16
      - A reset of one domain clears FIFO flops asynchronously inside the
        other domain's setup window.
@@ -176,7 +176,7 @@ Second review
        quiet for 1,024 cycles, and a packet in progress is aborted with
        TIMEOUT after 1,024 quiet cycles.
      - bench runs ``reset_main``, ``packets``
-     - passes at 3274cac
+     - passes at b65e16b (model tests and RTL bench)
    * - R18
      - Run-time parameters can take effect half-updated, or from a packet
        that is then rejected.
@@ -185,7 +185,7 @@ Second review
        checksum passes, and is discarded on an error, a time-out or a host
        reset.
      - bench runs ``packets``, ``reset_host``
-     - passes at 3274cac
+     - passes at b65e16b (model tests and RTL bench)
    * - R19
      - A load that arrives before the engine is idle is either lost or
        blocks the stop command.
@@ -193,7 +193,7 @@ Second review
      - After a STOP a load is held until the step is done. Without a STOP the
        load is consumed, discarded and answered with BUSY.
      - bench run ``stop_load``
-     - passes at 3274cac
+     - passes at b65e16b (model tests and RTL bench)
 
 Findings from the design work
 -----------------------------
@@ -224,7 +224,7 @@ Findings from the design work
        ``test_volt_second_step_gives_transient_current`` and
        ``test_oversized_factors_are_refused``, bench run ``vstep`` (its second
        case, ``leakage``)
-     - model and RTL bench pass at this change
+     - passes at b65e16b (model tests and RTL bench)
    * - R21
      - In the model's own machine NL_k = -B_k and NU_k = A_k hold exactly,
        so a swap of those factor addresses in the RTL would pass every
@@ -232,4 +232,4 @@ Findings from the design work
      - minor
      - The ``saturation`` case loads distinct synthetic factor words.
      - bench run ``saturation``
-     - passes at 3274cac
+     - passes at b65e16b (model tests and RTL bench)

@@ -8,7 +8,7 @@ flow's own report with ideal clocks; after the tree from the flow's report
 with propagated clocks; for routed runs from the functional mode of a full
 ``signoff run`` on extracted parasitics. Area is the standard-cell area
 without taps (for routed runs, signoff's cell area). Runs 1 to 7 used four
-threads, runs 8 to 17 eight; from run 18 on the repair rounds and the top use six.
+threads, runs 8 to 17 eight; from run 18 on the repair rounds and the top use six, and from run 23 on every step uses 12.
 
 .. list-table::
    :header-rows: 1
@@ -277,9 +277,42 @@ threads, runs 8 to 17 eight; from run 18 on the repair rounds and the top use si
      - 0
      - 453,246
      - `10_top_eco.rst <10_top_eco.rst>`_
+   * - 23
+     - bar_group
+     - b65e16b
+     - global route, stopped (GRT-0029)
+     - -0.099 (placement)
+     - -0.568
+     - +0.040
+     - n/a
+     - n/a
+     - not kept
+     - `11_closure.rst <11_closure.rst>`_
+   * - 24, two repair rounds
+     - bar_group
+     - b65e16b
+     - GDS, sign-off
+     - +0.106
+     - 0.000
+     - +0.061
+     - 0
+     - 0
+     - 350,799
+     - `11_closure.rst <11_closure.rst>`_
+   * - 25, two repair rounds
+     - rotor_engine
+     - b65e16b
+     - GDS, sign-off
+     - +0.182
+     - 0.000
+     - +0.052
+     - 0
+     - 0
+     - 455,772
+     - `11_closure.rst <11_closure.rst>`_
 
-``signoff.csv`` holds the main figures of partition run 18 and of top run 22
-after its repair round. It is written by
+``signoff.csv`` holds the main figures of partition run 24 and of top run 22
+after its repair round (run 25's are not yet recorded). It is written by
 ``signoff run signoff/bar_group.toml --record`` and read by the check
 ``record`` of later runs.
 
