@@ -59,8 +59,10 @@ bar_group-final:
 # Post-route repair
 # Each round copies the routed database, its SDC and parasitics into a variant of its own,
 # repairs them there, and finishes with the flow's own final report and GDS steps. The first
-# round moves the late factor word clock gates. The second only sizes cells and swaps pins,
-# because buffering on the first round's routes stopped with RSZ-0074.
+# round moves the late factor word clock gates and repairs slew and load with the margins of the
+# placement, since run 24 left 5 slow-corner slew misses on nets that antenna repair loaded with
+# diodes after an unmargined repair. The second only sizes cells and swaps pins, because
+# buffering on the first round's routes stopped with RSZ-0074.
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=12
 BAR_GROUP_ECO = $(ECO_ORFS) DESIGN_CONFIG=flow/bar_group/config.mk WORK_HOME=build/bar_group
 BAR_GROUP_ECO1 = build/bar_group/results/sky130hd/bar_group/eco1
@@ -74,6 +76,7 @@ $(BAR_GROUP_ECO1)/6_1_fill.odb: $(BAR_GROUP_RESULTS)/6_final.odb $(call stamp,$(
 	mkdir -p $(BAR_GROUP_ECO1)
 	for kind in odb sdc spef; do cp $(BAR_GROUP_RESULTS)/6_final.$$kind $(BAR_GROUP_ECO1)/6_0_routed.$$kind || exit 1; done
 	ECO_SETUP_TCL=flow/bar_group/setup.tcl ECO_EDIT_TCL=flow/bar_group/clock_eco.tcl ECO_SETUP_MARGIN=0.4 \
+	  ECO_DESIGN_ARGS="-slew_margin 30 -cap_margin 10" \
 	  $(BAR_GROUP_ECO) FLOW_VARIANT=eco1 run RUN_SCRIPT=flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $@
 

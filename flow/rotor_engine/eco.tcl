@@ -8,6 +8,13 @@ source flow/lib/timing.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 source flow/rotor_engine/sram_drivers.tcl
 
+# Buffer long nets before routing
+# Run 25 left 96 slow-corner slew misses on nets that antenna repair loaded with diodes after
+# both repair rounds. A net cut into pieces of at most 400 um needs fewer diodes, as in the
+# partition, where the same cut took the misses from 38 to 5.
+estimate_parasitics -placement
+repair_design -max_wire_length 400 -slew_margin 30 -cap_margin 10
+
 # Repair setup on the legal placement
 estimate_parasitics -placement
 repair_timing_helper -setup
