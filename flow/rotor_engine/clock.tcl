@@ -68,6 +68,10 @@ dict for {trunk registers} $trunks {
 estimate_parasitics -placement
 utl::info FLW 952 "$moved_registers registers moved from upper tree levels to leaves"
 
+# Delay the registers that are clocked well before the mean
+source flow/rotor_engine/early_registers.tcl
+delay_early_registers 0.3 4
+
 # Free the SRAM pin drivers for hold repair
 # Hold repair stops with RSZ-3009 when the only load of a net it wants to delay is a dont_touch
 # buffer, so the drivers are released here and the layout check holds their distance.
