@@ -134,6 +134,18 @@ proc capture_clock_pins {inst port} {
   return $pins
 }
 
+# The middle of the capture registers' arrivals
+# The clock balance check holds an SRAM pin within 0.5 ns of its farthest capture register, and
+# run 25 left two pins 0.71 and 0.83 ns from it while near their registers' mean, so a pin aims
+# at the middle of the earliest and latest arrival, which lies nearest to the farthest.
+proc capture_centre {iterms} {
+  set arrivals {}
+  foreach iterm $iterms {
+    lappend arrivals [get_property [sta_pin $iterm] arrival_max_rise]
+  }
+  return [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
+}
+
 proc mean_arrival {iterms} {
   set total 0.0
   foreach iterm $iterms {
@@ -160,7 +172,7 @@ foreach entry $::detached_clock_pins {
   }
   if {[llength $captures]} {
     set net [nearest_leaf $iterm]
-    set pin_target [mean_arrival $captures]
+    set pin_target [capture_centre $captures]
   } else {
     set net [nearest_leaf $iterm]
     set pin_target $target
@@ -224,12 +236,12 @@ estimate_parasitics -placement
 # Move each late SRAM clock up the tree again after the repair
 # The repair buffers the long wire to the pin, which made some SRAM pins up to 0.45 ns later
 # than their capture registers. The first buffer of the chain moves to the parent net while
-# that brings the pin closer to the registers' mean arrival.
+# that brings the pin closer to the middle of the registers' arrivals.
 dict for {key captures} $macro_captures {
   set pin_name [lindex [split $key /] end]
   set inst_name [join [lrange [split $key /] 0 end-1] /]
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  set target_arrival [mean_arrival $captures]
+  set target_arrival [capture_centre $captures]
   set arrival [get_property [sta_pin $iterm] arrival_max_rise]
   while {$arrival - $target_arrival > 0.15} {
     # Find the chain's first buffer, the load of a net with other loads
