@@ -50,6 +50,20 @@ figure() {
   done
 
   echo
+  echo "Partition boundary by port group in ns (setup / hold, measured only)"
+  format="%-6s %-13s %-15s %-15s %-15s %-15s %-15s\n"
+  printf "$format" mode corner coupling stator_factor reset flux scan
+  for session in "${sessions[@]}"; do
+    read -r mode corner <<< "$session"
+    folder=$out/$mode/$corner
+    row=("$mode" "$corner")
+    for group in coupling stator_factor reset flux scan; do
+      row+=("$(figure "$folder" boundary_${group}_setup) / $(figure "$folder" boundary_${group}_hold)")
+    done
+    printf "$format" "${row[@]}"
+  done
+
+  echo
   echo "Clock skew in ns (partition less top registers, interface registers less gate_capture)"
   format="%-6s %-13s %-20s %-20s\n"
   printf "$format" mode corner boundary gate_capture

@@ -393,6 +393,23 @@ if {[catch {
   set queries [list [list -through $boundary_inputs] [list -through $boundary_outputs]]
   judge_class boundary "partition boundary" $queries
 
+  # The boundary by port group, beside the partition's port budgets
+  # These figures only measure: the class above judges every boundary path, and a group with no
+  # constrained path in a mode shows as none.
+  foreach {group pattern} {coupling {^(coupling_|step_start)} stator_factor {^(stator_|factor_)}
+                           reset {^rst_n$} flux {^flux_} scan {^scan_}} {
+    set through {}
+    foreach pin [concat $boundary_inputs $boundary_outputs] {
+      if {[regexp $pattern [get_property $pin name]]} {
+        lappend through $pin
+      }
+    }
+    foreach {side check} {max setup min hold} {
+      set worst [expr {[llength $through] ? [worst_path $side -through $through] : ""}]
+      lappend ::figures boundary_${group}_$check [expr {$worst eq "" ? "none" : [ns [lindex $worst 0]]}]
+    }
+  }
+
   # Clock skew across the partition boundary
   # Pair each top register with the partition register at the other end of its path
   say "measuring clock skew across the boundary"
