@@ -66,7 +66,8 @@ bar_group-final:
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=12
 BAR_GROUP_ECO = $(ECO_ORFS) DESIGN_CONFIG=flow/bar_group/config.mk WORK_HOME=build/bar_group
 BAR_GROUP_ECO1 = build/bar_group/results/sky130hd/bar_group/eco1
-BAR_GROUP_FINAL = build/bar_group/results/sky130hd/bar_group/eco2
+BAR_GROUP_ECO2 = build/bar_group/results/sky130hd/bar_group/eco2
+BAR_GROUP_FINAL = build/bar_group/results/sky130hd/bar_group/eco3
 ECO_SOURCES = flow/lib/route_eco.tcl flow/bar_group/setup.tcl flow/bar_group/clock_eco.tcl
 
 .PHONY: bar_group-eco
@@ -83,16 +84,33 @@ $(BAR_GROUP_ECO1)/6_1_fill.odb: $(BAR_GROUP_RESULTS)/6_final.odb $(call stamp,$(
 $(BAR_GROUP_ECO1)/6_final.gds: $(BAR_GROUP_ECO1)/6_1_fill.odb
 	$(BAR_GROUP_ECO) FLOW_VARIANT=eco1 do-6_report do-gds
 
-$(BAR_GROUP_FINAL)/6_1_fill.odb: $(BAR_GROUP_ECO1)/6_final.gds $(call stamp,$(ECO_SOURCES))
-	mkdir -p $(BAR_GROUP_FINAL)
-	for kind in odb spef; do cp $(BAR_GROUP_ECO1)/6_final.$$kind $(BAR_GROUP_FINAL)/6_0_routed.$$kind || exit 1; done
-	cp $(BAR_GROUP_ECO1)/6_1_fill.sdc $(BAR_GROUP_FINAL)/6_0_routed.sdc
+$(BAR_GROUP_ECO2)/6_1_fill.odb: $(BAR_GROUP_ECO1)/6_final.gds $(call stamp,$(ECO_SOURCES))
+	mkdir -p $(BAR_GROUP_ECO2)
+	for kind in odb spef; do cp $(BAR_GROUP_ECO1)/6_final.$$kind $(BAR_GROUP_ECO2)/6_0_routed.$$kind || exit 1; done
+	cp $(BAR_GROUP_ECO1)/6_1_fill.sdc $(BAR_GROUP_ECO2)/6_0_routed.sdc
 	ECO_SETUP_TCL=flow/bar_group/setup.tcl ECO_SETUP_MARGIN=0.4 ECO_TIMING_ARGS="-skip_buffering -skip_gate_cloning -skip_buffer_removal" \
 	  $(BAR_GROUP_ECO) FLOW_VARIANT=eco2 run RUN_SCRIPT=flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $@
 
-$(BAR_GROUP_FINAL)/6_final.gds: $(BAR_GROUP_FINAL)/6_1_fill.odb
+$(BAR_GROUP_ECO2)/6_final.gds: $(BAR_GROUP_ECO2)/6_1_fill.odb
 	$(BAR_GROUP_ECO) FLOW_VARIANT=eco2 do-6_report do-gds
+
+# The third round times the second's result on the kit's own extraction at each corner, as the
+# top's rounds do, and only sizes cells. After the second round the flow's extraction read
+# +0.07 ns of setup where sign-off read -0.004 ns, on a multiplier path of g_row[1].u_second.
+$(BAR_GROUP_FINAL)/6_1_fill.odb: $(BAR_GROUP_ECO2)/6_final.gds $(call stamp,flow/lib/extract.tcl $(ECO_SOURCES))
+	mkdir -p $(BAR_GROUP_FINAL)
+	cp $(BAR_GROUP_ECO2)/6_final.odb $(BAR_GROUP_FINAL)/6_0_routed.odb
+	cp $(BAR_GROUP_ECO2)/6_1_fill.sdc $(BAR_GROUP_FINAL)/6_0_routed.sdc
+	EXTRACT_ODB=$(BAR_GROUP_FINAL)/6_0_routed.odb EXTRACT_PREFIX=$(BAR_GROUP_FINAL)/6_0_routed \
+	  openroad -no_splash -exit -threads 12 flow/lib/extract.tcl
+	ECO_SETUP_TCL=flow/bar_group/setup.tcl ECO_CORNER_SPEF=1 ECO_SETUP_MARGIN=0.2 \
+	  ECO_TIMING_ARGS="-skip_buffering -skip_gate_cloning -skip_buffer_removal" \
+	  $(BAR_GROUP_ECO) FLOW_VARIANT=eco3 run RUN_SCRIPT=flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $@
+
+$(BAR_GROUP_FINAL)/6_final.gds: $(BAR_GROUP_FINAL)/6_1_fill.odb
+	$(BAR_GROUP_ECO) FLOW_VARIANT=eco3 do-6_report do-gds
 
 # Restart from a stage, for example make bar_group-clean_place
 
@@ -133,7 +151,7 @@ $(ROTOR_ENGINE_FINAL)/6_1_fill.odb: $(ROTOR_ENGINE_ECO1)/6_final.odb $(call stam
 	  $(ROTOR_ENGINE_ECO) FLOW_VARIANT=eco2 run RUN_SCRIPT=flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $@
 
-$(ROTOR_ENGINE_FINAL)/6_final.gds: $(ROTOR_ENGINE_FINAL)/6_1_fill.odb
+$(ROTOR_ENGINE_FINAL)/6_final.gds: $(ROTOR_ENGINE_FINAL)/6_1_fill.odb $(BAR_GROUP_FINAL)/6_final.gds
 	$(ROTOR_ENGINE_ECO) FLOW_VARIANT=eco2 do-6_report do-gds
 bar_group-clean_%:
 	$(BAR_GROUP) clean_$*

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_logs
-results_bar=build/bar_group/results/sky130hd/bar_group/eco2
+results_bar=build/bar_group/results/sky130hd/bar_group/eco3
 results_top=build/rotor_engine/results/sky130hd/rotor_engine/eco2
 failed=()
 

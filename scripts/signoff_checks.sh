@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-bar_group_results=build/bar_group/results/sky130hd/bar_group/eco2
+bar_group_results=build/bar_group/results/sky130hd/bar_group/eco3
 top_results=build/rotor_engine/results/sky130hd/rotor_engine/base
 top_final=build/rotor_engine/results/sky130hd/rotor_engine/eco2
 bar_group_odb=${BAR_GROUP_ODB:-$bar_group_results/6_final.odb}

@@ -14,8 +14,8 @@ sdc = ["constraints/bar_group_shift.sdc"]
 # Flow results
 [files]
 synth = "build/bar_group/synth.v"
-odb = "build/bar_group/results/sky130hd/bar_group/eco2/6_final.odb"
-gds = "build/bar_group/results/sky130hd/bar_group/eco2/6_final.gds"
+odb = "build/bar_group/results/sky130hd/bar_group/eco3/6_final.odb"
+gds = "build/bar_group/results/sky130hd/bar_group/eco3/6_final.gds"
 
 # Reset in scan mode
 # With scan_mode high the top passes its raw reset port to rst_n, which then clears every flop

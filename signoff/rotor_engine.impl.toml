@@ -21,7 +21,7 @@ gds = "build/rotor_engine/results/sky130hd/rotor_engine/eco2/6_final.gds"
 [[macro]]
 name = "bar_group"
 lef = "build/bar_group/abstract/bar_group.lef"
-gds = "build/bar_group/results/sky130hd/bar_group/eco2/6_final.gds"
+gds = "build/bar_group/results/sky130hd/bar_group/eco3/6_final.gds"
 lib = { slow = "build/bar_group/abstract/bar_group_slow.lib", typical = "build/bar_group/abstract/bar_group_typical.lib", fast = "build/bar_group/abstract/bar_group_fast.lib" }
 
 # SRAM address and mask pins

@@ -17,7 +17,7 @@ export ADDITIONAL_LEFS = build/rotor_engine/views/sky130_sram_2kbyte_1rw1r_32x51
                          $(PARTITION_DIR)/bar_group.lef
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
                         $(SRAM_DIR)/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
-                        build/bar_group/results/sky130hd/bar_group/eco2/6_final.gds
+                        build/bar_group/results/sky130hd/bar_group/eco3/6_final.gds
 
 # gate_capture comes as a black box without layout, so its cell stays empty in the GDS
 export GDS_ALLOW_EMPTY = gate_capture
