@@ -601,3 +601,78 @@ their leaf buffer, and their short paths get hold buffers.
 The host link's crossings are bounded by a maximum delay of one ``clk``
 period (13.333 ns) with ``-ignore_clock_latency`` and have no hold check.
 The asynchronous reset ports are bounded in the same way.
+
+Cells and area per unit
+-----------------------
+
+The table counts standard cells by top-level instance, from the synthesized
+netlist and from the placed design of the release build (partition run 26 and
+top run 27, ``scripts/unit_area.tcl`` on ``1_synth.odb`` and ``3_place.odb``).
+Fill, tap and decap cells are left out. Cells without a unit's prefix (port,
+repair, clock and tie cells, and what synthesis flattened) are counted as the
+level's own. Flops count flip-flops and latches; scan replaces flops in the
+floorplan step, so the placed area includes the scan flops. The estimates are
+the plan's.
+
+Partition (``bar_group``), estimate about 18,000 cells:
+
+=======================  ===========  ===========  =========  ============  ==========
+unit                     synth cells  synth flops  synth um2  placed cells  placed um2
+=======================  ===========  ===========  =========  ============  ==========
+``u_state_bank``         4,484        3,584        94,424     4,648         118,370
+``u_first`` (2 copies)   4,872        326          38,277     4,682         38,805
+``u_second`` (2 copies)  4,872        326          38,277     5,116         44,095
+``u_factor_store``       2,157        972          30,040     2,188         36,659
+``u_flux_accumulator``   1,233        137          10,835     1,198         11,884
+``u_drive_history``      1,047        413          14,003     1,126         17,365
+``u_coupling_buffer``    568          277          7,899      556           10,061
+``u_sweep_control``      125          14           1,095      119           1,162
+level's own              2,678        74           17,472     4,873         37,357
+total                    22,036       6,123        252,322    24,506        315,758
+=======================  ===========  ===========  =========  ============  ==========
+
+The partition is 22% over its estimate at synthesis. Its largest part is the
+state bank, whose 3,584 flops take 37% of the synthesized area.
+
+Top level's own logic, estimate about 16,000 cells:
+
+=========================  ===========  ===========  =========  ============  ==========  ===============
+unit                       synth cells  synth flops  synth um2  placed cells  placed um2  estimate
+=========================  ===========  ===========  =========  ============  ==========  ===============
+``u_coupling_interp`` (4)  7,256        924          66,674     7,575         79,746      3,200
+``u_stator_model``         5,997        711          52,578     6,358         64,915      4,500
+``u_mech_model``           4,435        393          34,419     4,703         43,470      1,500
+``u_config_parser``        3,597        873          40,144     3,845         50,286      1,700
+``u_volt_seconds``         2,619        191          20,522     2,682         25,009      1,600
+``u_flux_sum`` (4)         1,880        284          20,139     2,561         29,869      1,000
+``u_dac_output``           346          65           3,586      405           4,735       (with flux sum)
+``u_host_link``            991          594          22,813     976           26,612      1,500
+``u_gate_interface``       395          131          4,716      394           5,764       400
+``u_step_sequencer``       301          62           3,095      306           3,550       300
+SRAM wrappers (6)          664          640          12,978     1,078         20,409      none
+reset synchronizers (2)    8            4            138        9             194         none
+level's own                683          139          7,655      7,161         65,221      none
+total                      29,172       5,011        289,456    38,053        419,779     about 16,000
+=========================  ===========  ===========  =========  ============  ==========  ===============
+
+The top's own logic is 1.8 times its estimate at synthesis and 2.4 times once
+placed. Four units make most of the difference:
+
+* ``u_coupling_interp`` (+4,056 cells): each of the four copies holds both
+  reads of a bar and forms two 18 x 6 products of the interpolation (the
+  fraction in two halves), with 231 flops a copy.
+* ``u_mech_model`` (+2,935): it has its own 18 x 18 carry-save multiplier for
+  the torque products, and 32-bit speed, angle and friction words.
+* ``u_config_parser`` (+1,897): the 17 run-time parameter words of 18 bits
+  are held twice, as a shadow set and an active set, so that a set takes
+  effect whole at a step start (review row R18), which is 612 flops.
+* ``u_stator_model`` and ``u_volt_seconds`` (+1,497 and +1,019): each has its
+  own 18 x 18 carry-save multiplier.
+
+The flux sum stages with the DAC word add 1,226 cells, and the SRAM
+wrappers' read capture registers, which the estimate leaves out, 664. The
+host link is 509 cells below its estimate. From synthesis to placement the
+level's own count grows by 6,478 cells: port buffers, the repair of slew,
+load and setup, and most of the 1,218 buffers that cut nets longer than
+400 um. The SRAM pin drivers count with their wrappers. Nothing was padded or
+cut to move these figures.
