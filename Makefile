@@ -125,12 +125,12 @@ ROTOR_ENGINE_FINAL = build/rotor_engine/results/sky130hd/rotor_engine/eco2
 .PHONY: rotor_engine-eco
 rotor_engine-eco: $(ROTOR_ENGINE_FINAL)/6_final.gds
 
-$(ROTOR_ENGINE_ECO1)/6_1_fill.odb: $(ROTOR_ENGINE_RESULTS)/6_final.odb $(call stamp,flow/lib/extract.tcl flow/lib/route_eco.tcl flow/rotor_engine/setup.tcl flow/rotor_engine/antenna_eco.tcl)
+$(ROTOR_ENGINE_ECO1)/6_1_fill.odb: $(ROTOR_ENGINE_RESULTS)/6_final.odb $(call stamp,flow/lib/extract.tcl flow/lib/route_eco.tcl flow/lib/route_retry.tcl flow/rotor_engine/eco_setup.tcl flow/rotor_engine/setup.tcl flow/rotor_engine/antenna_eco.tcl)
 	mkdir -p $(ROTOR_ENGINE_ECO1)
 	for kind in odb sdc spef; do cp $(ROTOR_ENGINE_RESULTS)/6_final.$$kind $(ROTOR_ENGINE_ECO1)/6_0_routed.$$kind || exit 1; done
 	EXTRACT_ODB=$(ROTOR_ENGINE_ECO1)/6_0_routed.odb EXTRACT_PREFIX=$(ROTOR_ENGINE_ECO1)/6_0_routed \
 	  openroad -no_splash -exit -threads 12 flow/lib/extract.tcl
-	ECO_SETUP_TCL=flow/rotor_engine/setup.tcl ECO_EDIT_TCL=flow/rotor_engine/antenna_eco.tcl ECO_CORNER_SPEF=1 \
+	ECO_SETUP_TCL=flow/rotor_engine/eco_setup.tcl ECO_EDIT_TCL=flow/rotor_engine/antenna_eco.tcl ECO_CORNER_SPEF=1 \
 	  ECO_SETUP_MARGIN=0.2 ECO_DESIGN_ARGS="-slew_margin 20 -cap_margin 10" \
 	  $(ROTOR_ENGINE_ECO) FLOW_VARIANT=eco1 run RUN_SCRIPT=flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $@
@@ -140,13 +140,13 @@ $(ROTOR_ENGINE_ECO1)/6_final.odb: $(ROTOR_ENGINE_ECO1)/6_1_fill.odb
 
 # The second round extracts the first round's result, so that the buffers that the first added
 # are repaired on their own routed wires.
-$(ROTOR_ENGINE_FINAL)/6_1_fill.odb: $(ROTOR_ENGINE_ECO1)/6_final.odb $(call stamp,flow/lib/extract.tcl flow/lib/route_eco.tcl flow/rotor_engine/setup.tcl)
+$(ROTOR_ENGINE_FINAL)/6_1_fill.odb: $(ROTOR_ENGINE_ECO1)/6_final.odb $(call stamp,flow/lib/extract.tcl flow/lib/route_eco.tcl flow/lib/route_retry.tcl flow/rotor_engine/eco_setup.tcl flow/rotor_engine/setup.tcl)
 	mkdir -p $(ROTOR_ENGINE_FINAL)
 	for kind in odb spef; do cp $(ROTOR_ENGINE_ECO1)/6_final.$$kind $(ROTOR_ENGINE_FINAL)/6_0_routed.$$kind || exit 1; done
 	cp $(ROTOR_ENGINE_ECO1)/6_1_fill.sdc $(ROTOR_ENGINE_FINAL)/6_0_routed.sdc
 	EXTRACT_ODB=$(ROTOR_ENGINE_FINAL)/6_0_routed.odb EXTRACT_PREFIX=$(ROTOR_ENGINE_FINAL)/6_0_routed \
 	  openroad -no_splash -exit -threads 12 flow/lib/extract.tcl
-	ECO_SETUP_TCL=flow/rotor_engine/setup.tcl ECO_CORNER_SPEF=1 \
+	ECO_SETUP_TCL=flow/rotor_engine/eco_setup.tcl ECO_CORNER_SPEF=1 \
 	  ECO_SETUP_MARGIN=0.2 ECO_DESIGN_ARGS="-slew_margin 20 -cap_margin 10" \
 	  $(ROTOR_ENGINE_ECO) FLOW_VARIANT=eco2 run RUN_SCRIPT=flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $@
