@@ -130,9 +130,13 @@ $(ROTOR_ENGINE_ECO1)/6_1_fill.odb: $(ROTOR_ENGINE_RESULTS)/6_final.odb $(call st
 	for kind in odb sdc spef; do cp $(ROTOR_ENGINE_RESULTS)/6_final.$$kind $(ROTOR_ENGINE_ECO1)/6_0_routed.$$kind || exit 1; done
 	EXTRACT_ODB=$(ROTOR_ENGINE_ECO1)/6_0_routed.odb EXTRACT_PREFIX=$(ROTOR_ENGINE_ECO1)/6_0_routed \
 	  openroad -no_splash -exit -threads 12 flow/lib/extract.tcl
-	ECO_SETUP_TCL=flow/rotor_engine/eco_setup.tcl ECO_EDIT_TCL=flow/rotor_engine/antenna_eco.tcl ECO_CORNER_SPEF=1 \
-	  ECO_SETUP_MARGIN=0.2 ECO_DESIGN_ARGS="-slew_margin 20 -cap_margin 10" \
-	  $(ROTOR_ENGINE_ECO) FLOW_VARIANT=eco1 run RUN_SCRIPT=flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	rm -f $(ROTOR_ENGINE_ECO1)/6_0_eco_free_pins.txt
+	for attempt in 1 2 3 4 5; do \
+	  ECO_SETUP_TCL=flow/rotor_engine/eco_setup.tcl ECO_EDIT_TCL=flow/rotor_engine/antenna_eco.tcl ECO_CORNER_SPEF=1 \
+	    ECO_SETUP_MARGIN=0.2 ECO_DESIGN_ARGS="-slew_margin 20 -cap_margin 10" \
+	    $(ROTOR_ENGINE_ECO) FLOW_VARIANT=eco1 run RUN_SCRIPT=flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco && break; \
+	  test "$$(sort -u $(ROTOR_ENGINE_ECO1)/6_0_eco_free_pins.txt 2>/dev/null | wc -l)" -eq $$attempt || exit 1; \
+	done
 	test -f $@
 
 $(ROTOR_ENGINE_ECO1)/6_final.odb: $(ROTOR_ENGINE_ECO1)/6_1_fill.odb
@@ -140,15 +144,22 @@ $(ROTOR_ENGINE_ECO1)/6_final.odb: $(ROTOR_ENGINE_ECO1)/6_1_fill.odb
 
 # The second round extracts the first round's result, so that the buffers that the first added
 # are repaired on their own routed wires.
+# A round that stops with DRT-1231 lists the pin without access points (flow/lib/route_retry.tcl)
+# and runs again from its start with the wires at the listed pins' instances destroyed, as long
+# as each attempt lists a new pin.
 $(ROTOR_ENGINE_FINAL)/6_1_fill.odb: $(ROTOR_ENGINE_ECO1)/6_final.odb $(call stamp,flow/lib/extract.tcl flow/lib/route_eco.tcl flow/lib/route_retry.tcl flow/rotor_engine/eco_setup.tcl flow/rotor_engine/setup.tcl)
 	mkdir -p $(ROTOR_ENGINE_FINAL)
 	for kind in odb spef; do cp $(ROTOR_ENGINE_ECO1)/6_final.$$kind $(ROTOR_ENGINE_FINAL)/6_0_routed.$$kind || exit 1; done
 	cp $(ROTOR_ENGINE_ECO1)/6_1_fill.sdc $(ROTOR_ENGINE_FINAL)/6_0_routed.sdc
 	EXTRACT_ODB=$(ROTOR_ENGINE_FINAL)/6_0_routed.odb EXTRACT_PREFIX=$(ROTOR_ENGINE_FINAL)/6_0_routed \
 	  openroad -no_splash -exit -threads 12 flow/lib/extract.tcl
-	ECO_SETUP_TCL=flow/rotor_engine/eco_setup.tcl ECO_CORNER_SPEF=1 \
-	  ECO_SETUP_MARGIN=0.2 ECO_DESIGN_ARGS="-slew_margin 20 -cap_margin 10" \
-	  $(ROTOR_ENGINE_ECO) FLOW_VARIANT=eco2 run RUN_SCRIPT=flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	rm -f $(ROTOR_ENGINE_FINAL)/6_0_eco_free_pins.txt
+	for attempt in 1 2 3 4 5; do \
+	  ECO_SETUP_TCL=flow/rotor_engine/eco_setup.tcl ECO_CORNER_SPEF=1 \
+	    ECO_SETUP_MARGIN=0.2 ECO_DESIGN_ARGS="-slew_margin 20 -cap_margin 10" \
+	    $(ROTOR_ENGINE_ECO) FLOW_VARIANT=eco2 run RUN_SCRIPT=flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco && break; \
+	  test "$$(sort -u $(ROTOR_ENGINE_FINAL)/6_0_eco_free_pins.txt 2>/dev/null | wc -l)" -eq $$attempt || exit 1; \
+	done
 	test -f $@
 
 $(ROTOR_ENGINE_FINAL)/6_final.gds: $(ROTOR_ENGINE_FINAL)/6_1_fill.odb $(BAR_GROUP_FINAL)/6_final.gds
