@@ -42,10 +42,12 @@ foreach unit [scan_units $all_flops] {
 }
 
 # Follow a net to the next scan input or to the output port
-# Hold buffers and delay cells may stand between two flops of a chain.
+# Hold buffers and delay cells may stand between two flops of a chain. On the release build's
+# top, chain 10 reached scan_out[10] through 13 buffers after nets were cut at 400 um, so the
+# search follows up to 64, as the enable trace does.
 proc next_in_chain {net port} {
   set frontier [list $net]
-  for {set depth 0} {$depth < 12 && [llength $frontier]} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $frontier]} {incr depth} {
     set next_frontier {}
     foreach current $frontier {
       foreach bterm [$current getBTerms] {
