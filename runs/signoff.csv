@@ -14,16 +14,16 @@ bar_group,synth_cells,22036
 bar_group,timed_endpoints,35065
 bar_group,wire_length_um,1.18352e+06
 rotor_engine,bench_step_cycles,134
-rotor_engine,cell_area_um2,453246
+rotor_engine,cell_area_um2,460997
 rotor_engine,core_area_um2,7.20433e+06
 rotor_engine,die_area_um2,7.31782e+06
-rotor_engine,excepted_endpoints,5180
+rotor_engine,excepted_endpoints,5128
 rotor_engine,exceptions,15
-rotor_engine,hold_slack_ns,0.047665
+rotor_engine,hold_slack_ns,0.05108
 rotor_engine,max_delays_ns,13.333
 rotor_engine,period_ns,13.333
-rotor_engine,power_mw,170.585
-rotor_engine,setup_slack_ns,-0.112697
-rotor_engine,synth_cells,29568
+rotor_engine,power_mw,171.31
+rotor_engine,setup_slack_ns,0.241313
+rotor_engine,synth_cells,29172
 rotor_engine,timed_endpoints,33791
-rotor_engine,wire_length_um,2.79357e+06
+rotor_engine,wire_length_um,2.83454e+06
