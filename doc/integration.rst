@@ -94,7 +94,35 @@ Supplies
 
 The block runs from 1.8 V on ``VDD``. The workload test (a sustained
 sinusoidal drive at the full step rate, ``+test=workload``) gives the
-activity for the power figures below, at the typical corner.
+activity for the power figures below, at the typical corner (tt, 1.80 V,
+25 C), from the sign-off runs of the release build (partition run 26, top run
+27). Glitch power is left out, because the activity comes from a simulation
+without cell delays.
+
+=================================================  ==========  =========
+what the power counts                              power       ``VDD``
+=================================================  ==========  =========
+the top's own cells and clock tree                 33.7 mW     18.7 mA
+the macros as the top's power analysis counts      137.6 mW    76.4 mA
+them: four partitions, six SRAMs and
+``gate_capture``
+the block in all                                   171.3 mW    95.2 mA
+one partition, from its own analysis               19.9 mW     11.1 mA
+=================================================  ==========  =========
+
+The requirements count 5 mW for each SRAM and 3 mA on ``gate_capture``'s
+digital supply, which is on ``VDD``. ``VDDA`` feeds only the macro's analog
+part, whose current is not in the data sheet that this project has, so it
+must come from the macro's owner. ``VSS`` and ``VSSA`` return the same
+currents as their supplies. Currents are the power divided by 1.8 V.
+
+The static drop budget is 3% of 1.8 V across the hierarchy, split as 1.5% for
+the top's own grid and 1.5% for each partition's, since the drops add. The
+release build measured 0.31% on ``VDD``, 0.32% on ``VSS`` and 0.02% on
+``VDDA`` and ``VSSA`` at the top, fed at the ends of every fourth met5 strap
+where the chip's ring meets them, and 0.013% (``VDD``) and 0.009% (``VSS``)
+in the partition, fed on its met4 pins. The chip's own grid and pads must
+keep their part within what remains of the 3%.
 
 Test
 ----
@@ -106,6 +134,24 @@ clock gate. Chains 0 to 7 run through the partitions (two each, bits 2q and
 and chain 11 through its ``host_clk`` flops. Each chain stays in one clock
 domain, so no lockup latch is needed, and no chain ends on a synchronizer's
 first stage.
+
+The chain check (``scripts/check_chains.tcl``) traced these lengths in the
+release build's final databases (runs 26 and 27):
+
+============  ===========================  ========  =============
+chains        through                      clock     flops
+============  ===========================  ========  =============
+0 to 7        ``u_bar_group``\ q, bits     clk       3,023 (even),
+              2q and 2q+1                            3,022 (odd)
+8             the top                      clk       1,562
+9, 10         the top                      clk       1,561 each
+11            the top's host side          host_clk  299
+============  ===========================  ========  =============
+
+Shift at most 3,023 cycles, in shift mode (``scan_mode`` high, ``scan_en``
+high, 40 ns clocks), to load or unload every chain. The chains are stitched
+by place, so their order follows the layout, not the RTL; the flop order of
+each chain is in the final netlist (``LEVEL.v``).
 
 Views
 -----

@@ -576,13 +576,15 @@ would put them on a tree of their own with the clock gates. Once the register
 tree is built, each macro clock pin gets a clock buffer beside it. The
 ``gate_capture`` pin's buffer is fed from the parent of the nearest register
 leaf. An SRAM pin's buffer starts on the nearest leaf and moves up the tree
-until the pin is clocked with the registers that capture that port's read
-data, before and again after the clock net repair buffers its wire, because a
+until the pin is clocked at the middle of the earliest and latest arrival of
+the registers that capture that port's read data, before and again after the
+clock net repair buffers its wire, because a
 fixed level left the coupling SRAMs' ``clk0`` up to 0.86 ns after their
 read-back registers. Each partition's clock pin is taken
-from as high up the tree as its own insertion delay (2.9 ns at the slow
-corner) asks for, so that the partition's registers are clocked with the
-top's. A clock gate with at most 32 registers drives them directly and is fed
+from as high up the tree as its own insertion delay (3.3 ns at the slow
+corner in the release build) asks for, so that the partition's registers are
+clocked with the top's; the tree's root is as high as a pin can go, so the
+partitions' registers still come later than the top's. A clock gate with at most 32 registers drives them directly and is fed
 like a leaf buffer, because the tree builder clocked such gates about 1.9 ns
 before the registers and the gating check on their enables failed. In the
 partition, clock leaves more than 0.15 ns later than the mean are fed from
@@ -590,7 +592,13 @@ one level higher where that brings them closer to the mean. A gated group of
 9 to 32 registers is split by place into clusters of at most 10, each behind
 its own clock buffer, and a register that the tree builder left on a net that
 also drives clock buffers joins the nearest leaf, because both saw more than
-the 150 ps of clock slew that the typical corner allows.
+the 150 ps of clock slew that the typical corner allows. Last, each ``clk``
+register of the top that the tree reaches more than 0.3 ns before the mean
+gets a clock buffer of its own per cluster of at most eight, in up to four
+rounds, because a parameter register was clocked 0.95 ns early and broke the
+0.5 ns port skew limit; in the release build 206 such buffers brought the
+registers to -0.30 to +0.85 ns about the mean on placement estimates, and
+sign-off measured a port skew of 0.418 ns at the slow corner.
 
 In the partition the tree builder clocks the gated state rings about 0.4 ns
 before the ungated registers. The segment select registers (``upper_segment``,
