@@ -78,8 +78,10 @@ foreach inst [$block getInsts] {
 }
 
 # Follow a net back through buffers to the port that drives it
+# The release build's top reached its scan enables through up to 21 buffers, so the search
+# follows up to 64, as the chain check does.
 proc source_port {net} {
-  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
         return [$bterm getName]
