@@ -500,6 +500,13 @@ south band, 3,024.64 um high (die 2,402.12 x 3,046.40 um). Both are larger
 than the plan's 975 x 490 um and 1,940 x 2,520 um, because the RTL is larger
 than its estimate.
 
+As built in the release build (partition run 26, top run 27), the partition
+holds 26,691 cells at 57.8% utilization of its core, and the top 43,149 cells
+of its own at 66.6% of the core outside the macros' share, as sign-off counts
+them. The floorplan check measured a spine of 530.28 um, channels of 25.00 um
+between the partitions and at least 20 um under each table SRAM, and the
+layout check the SRAM pin drivers within 19.2 um of their pins.
+
 The spine is wider than the plan's 250 um because the top's own logic sits in
 it and needs vertical tracks of its own besides the 220 nets that run its
 length. With 250 um the global route overflowed by 48,027, most of it on met2
@@ -542,6 +549,18 @@ The budgets are input and output delays counted from the mean clock arrival
 at the partition's registers, so the partition keeps the rest of the period,
 less 0.4 ns of uncertainty. In shift mode they are 16 ns for the scan inputs
 and 19 ns for the outputs of a 40 ns period.
+
+Flat timing of the release build (partition run 26 inside top run 27, both
+netlists with their extracted parasitics) measured these worst slacks on the
+boundary paths of each group, setup at ss and hold at ff in functional mode:
+``coupling_*`` +6.395 and -0.006 ns, ``stator_*`` and ``factor_*`` +3.327
+and +0.600 ns, ``rst_n`` +2.755 and +1.496 ns, ``flux_*`` +0.892 and +0.551 ns,
+and ``scan_*`` +4.310 and +0.685 ns. The one miss, a coupling input of
+``u_bar_group0``, comes from the clock: the routed tree reaches the four
+partitions' clock pins at 3.485, 3.060, 2.581 and 1.757 ns (north to south)
+at ss, so the northern partition's registers are the latest, and the
+budgets, which count from the mean arrival at the partition's own registers,
+do not see that spread.
 
 Clocking and margins
 --------------------

@@ -310,10 +310,32 @@ threads, runs 8 to 17 eight; from run 18 on the repair rounds and the top use si
      - 0
      - 455,772
      - `11_closure.rst <11_closure.rst>`_
+   * - 26, three repair rounds
+     - bar_group
+     - b65e16b
+     - GDS, sign-off
+     - +0.122
+     - 0.000
+     - +0.062
+     - 0
+     - 0
+     - 351,364
+     - `12_release.rst <12_release.rst>`_
+   * - 27, two repair rounds
+     - rotor_engine
+     - b65e16b
+     - GDS, sign-off
+     - +0.241
+     - 0.000
+     - +0.051
+     - 0
+     - 0
+     - 460,997
+     - `12_release.rst <12_release.rst>`_
 
-``signoff.csv`` holds the main figures of partition run 24 and of top run 22
-after its repair round (run 25's are not yet recorded). It is written by
-``signoff run signoff/bar_group.toml --record`` and read by the check
+``signoff.csv`` holds the main figures of partition run 24 (which run 26
+matched within 2%) and of top run 27. It is written by
+``signoff run signoff/NAME.toml --record`` and read by the check
 ``record`` of later runs.
 
 The segment count was chosen from synthesis and the bench, as

@@ -2,34 +2,35 @@
 
 The rotor engine is a deep-bar induction-machine rotor solver for a motor-emulation tester ASIC, in sky130 (sky130_fd_sc_hd cells and the kit's SRAMs) at 75 MHz. Every 150 cycles it advances one emulated machine by a 2.0 us model step: it converts the inverter's gate timestamps into volt-seconds, solves the stator with its transient inductance, solves the 28 rotor bars as ladders of four radial segments in four hardened `bar_group` partitions, sums their flux, updates torque, speed and angle, and sends a 64-bit word of phase currents, speed and torque to the DAC interface. A host loads tables, factors and parameters over an in-band packet link on its own clock.
 
-<img src="runs/bar_group_route.png" width="420" alt="Routed bar_group partition">
+<img src="runs/rotor_engine_route.png" width="280" alt="Routed top level, run 27">
 
-The RTL was frozen at commit `662573c` and changed since in `d45afed` (clock gates open during reset, for the failing gate-level simulation), `26e689d` (checksum off the parameter gate enables, for the top's setup miss) and `b65e16b` (ranges of C, K, G and the drive operand, review row R20). The figures below come from one `make signoff` in a clean clone: partition run 24 and top run 25, flow at `7e4df76` up to the top's first repair round, and at `2ef740e` from its second round on (`runs/11_closure.rst`). The block is **not signed off**: both levels end SIGNOFF FAIL, as `signoff/pending` lists.
+## Release 1.0
 
-| target | limit | measured (runs 24 and 25) |
-| --- | --- | --- |
-| model step | at most 150 cycles | 134 cycles (`step_cycles`) |
-| bench, RTL and final netlists | all pass | top 16 of 16, partition 9 of 9; gate-level simulation passes at both levels |
-| partition setup / hold | no negative slack | +0.106 ns (func, ss) / +0.061 ns (ff) |
-| top setup / hold | no negative slack | +0.182 ns (func, ss), +1.878 ns (shift, ss) / +0.052 ns (ff) |
-| flat timing, both modes, ss and ff | no negative slack | setup +0.106 ns, hold +0.007 ns |
-| partition slew | 0.75 ns | 5 pins up to 0.794 ns (open) |
-| top slew and load | 0.75 ns, Liberty loads | 96 pins up to 2.256 ns, 3 loads up to 212.4 fF (open) |
-| top clock slew at tt | 150 ps | 111 ps |
-| top port skew | 0.5 ns | 0.948 ns on 2 of 327 port registers (open) |
-| SRAM clock pins against capture registers (own) | 0.5 ns | 3 pins up to 1.202 ns at ss (open) |
-| DRC, LVS, antennas, IR drop | clean, 1.5% per level | clean at both levels; 0.01% and 0.32% |
-| outline goals | 662,700 and 7,317,820 um2 | 662,698 and 7,317,818 um2 |
-| utilization, cells | | partition 57.7%, 26,664 cells; top 66.5%, 44,646 cells |
-| global route | no overflow | 0 |
+Release 1.0 is built from commit `59e95d6`, the flow of the release build: partition run 26 and top run 27, from one fresh clone by `make signoff`, continued over six attempts as faults were fixed (`runs/12_release.rst`). The RTL is that of `b65e16b`. **The block is not signed off.** The partition `bar_group` is signed off: its `signoff run` in that build says SIGNOFF PASS. The top `rotor_engine` is not: run again on the same databases after `c60cd56` renewed its pending rows, its `signoff run` says SIGNOFF OPEN, with 29 checks passed and slew open. No `signoff run --release` was made, since items are open. The figures below come from those runs; own checks are marked (own).
 
-<img src="runs/rotor_engine_route.png" width="300" alt="Routed top, run 25"> <img src="runs/rotor_engine_congestion_grt.png" width="300" alt="Global route usage of the top, run 25">
+| target | limit | measured | run, commit |
+| --- | --- | --- | --- |
+| model step | at most 150 cycles | 134 cycles (`step_cycles`) | bench, `b65e16b` |
+| bench on RTL and on both final netlists | all pass | top 16 of 16, partition 9 of 9; gate-level simulation passes at both levels | 26, 27 |
+| partition setup / hold, func | no negative slack | ss +0.122 / +0.413, tt +4.951 / +0.144, ff +5.852 / +0.062 ns | 26, `2117c36` |
+| partition setup / hold, shift | no negative slack | ss +8.352 / +0.413, tt +10.561 / +0.144, ff +11.473 / +0.062 ns | 26, `2117c36` |
+| top setup / hold, func | no negative slack | ss +0.241 / +0.335, tt +3.836 / +0.131, ff +4.712 / +0.051 ns | 27, `59e95d6` |
+| top setup / hold, shift | no negative slack | ss +1.413 / +0.335, tt +7.546 / +0.122, ff +9.914 / +0.051 ns | 27, `59e95d6` |
+| flat timing, both modes, ss and ff (own) | no negative slack | setup +0.122 ns (func ss); hold -0.006 ns at ff in both modes on one coupling input of `u_bar_group0` (open); gate_capture +0.095 ns and SRAM inputs +0.217 ns hold at ff | 26 and 27 |
+| slew, slow corner | 0.75 ns | partition: no miss; top: 73 pins up to 2.416 ns, most inside `u_flux_sum0` (open) | 26, 27 |
+| load | Liberty limits | no miss at either level | 26, 27 |
+| clock slew at tt | 150 ps | partition 132 ps, top 138 ps | 26, 27 |
+| port skew | 0.3 ns partition, 0.5 ns top | 0.228 ns, 0.418 ns at ss | 26, 27 |
+| SRAM clock pins against capture registers (own) | 0.5 ns | 4 of 12 pins over, up to 0.640 ns at ss (open) | 27 |
+| DRC, LVS, antennas | clean | clean at both levels; the LVS shows VDDA and VSSA on their own pins (`runs/lvs_analog_supplies.txt`) | 26, 27 |
+| static IR drop | 1.5% per level | partition 0.013%; top 0.31% on VDD, 0.32% on VSS, 0.02% on VDDA and VSSA | 26, 27 |
+| outline goals | 662,700 and 7,317,820 um2 | 662,698 and 7,317,818 um2 | 26, 27 |
+| cells, utilization | | partition 26,691 cells, 57.8%; top 43,149 cells, 66.6% | 26, 27 |
+| power at tt, workload | | partition 19.9 mW; top 171.3 mW with its macros | 26, 27 |
 
-## Closed and open
+Closed: specification, model, RTL of both levels, testbench, constraints, both levels routed to GDS with repair rounds, the partition's sign-off, gate-level simulation, setup and hold at both levels, clock slew, port skew, load, the scan chains, the hand-off views (`make handoff`) and the integration notes. Of the own scripts, the scan flush of every chain, the four-state reset simulation, the chain check, the layout, floorplan, drop and congestion checks and the analog supply LVS excerpt pass; the chain and floorplan checks passed only after their buffer searches were deepened (`e4b7fcf`, `99d8cb7`) and were run again on the same databases.
 
-Closed: specification, model, RTL of both levels, testbench, constraints, both levels routed to GDS with repair rounds, gate-level simulation, setup and hold everywhere including flat timing, clock slew, DRC, LVS, antennas, IR drop, scan chains and flush, the four-state reset simulation, the layout and floorplan checks, and the hand-off views (`make handoff`).
-
-Open, each in `signoff/pending`: partition slew (5 pins), top slew and load (96 and 3 pins), top port skew (one parameter register), SRAM clock balance at the slow corner (own target), and the `record` and `levels` rows until the new figures are recorded. Make's stamps cover the own rules' scripts only; ORFS's own stages still follow file dates.
+Open, each in `signoff/pending` with its figures: the top's slew (73 slow-corner pins, most on internal nets of `u_flux_sum0`, whose cause is not yet traced) and the SRAM clock balance at the slow corner (own target, four pins up to 0.640 ns), and flat timing's hold miss of 6 ps at the fast corner on the boundary of `u_bar_group0`, whose clock pin the routed tree reaches 1.7 ns after the southernmost partition's. ORFS's own stages follow file dates; make's stamps cover the project's own rules.
 
 ## Tools
 
@@ -59,16 +60,16 @@ It takes about 14 minutes. It runs `signoff run --only lock,design,bench,coverag
 
 ## Building
 
-`build/` holds every result and is not committed. Every flow step runs on 12 threads. Times are from runs 24 and 25.
+`build/` holds every result and is not committed. Every flow step runs on 12 threads. Times are from runs 26 and 27.
 
 | target | result | time |
 | --- | --- | --- |
-| `make bar_group-final` | partition to GDS | about 40 minutes |
-| `make bar_group-eco` | two ECO rounds on the routed partition | about 10 minutes |
+| `make bar_group-final` | partition to GDS | about 35 minutes |
+| `make bar_group-eco` | three repair rounds on the routed partition | about 20 minutes |
 | `make bar_group-abstract` | partition LEF and Liberty at each corner, one corner per session | 1 minute |
 | `make rotor_engine-final` | top to GDS, with the partition's views | about 65 minutes |
-| `make rotor_engine-eco` | two repair rounds on the routed top: extraction at each corner, repair, reroute, GDS | about 25 minutes |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF at three corners and SDC per mode of both levels in `build/handoff/` | 5 minutes |
+| `make rotor_engine-eco` | two repair rounds on the routed top: extraction at each corner, repair, reroute, GDS | about 35 minutes |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF at three corners and SDC per mode of both levels in `build/handoff/` (listed in `doc/integration.rst`) | 5 minutes |
 | `make signoff` | both levels from a clean checkout, then `signoff run` at both levels and the own scripts (`scripts/signoff_all.sh`) | about 3 hours |
 | `make signoff-cases` | the own scripts on their bad inputs, each of which must fail | about 15 minutes |
-| `make pictures` | layout pictures in `runs/` (`PICTURE_STAGE=route` for the routed levels) | |
+| `make pictures` | layout pictures in `runs/` (`PICTURE_STAGE=route` for the routed levels) | 5 minutes |
