@@ -120,7 +120,8 @@ $(BAR_GROUP_FINAL)/6_final.gds: $(BAR_GROUP_FINAL)/6_1_fill.odb
 # partition inputs whose met4 wires break the antenna ratio.
 ROTOR_ENGINE_ECO = $(ECO_ORFS) DESIGN_CONFIG=flow/rotor_engine/config.mk WORK_HOME=build/rotor_engine
 ROTOR_ENGINE_ECO1 = build/rotor_engine/results/sky130hd/rotor_engine/eco1
-ROTOR_ENGINE_FINAL = build/rotor_engine/results/sky130hd/rotor_engine/eco2
+ROTOR_ENGINE_ECO2 = build/rotor_engine/results/sky130hd/rotor_engine/eco2
+ROTOR_ENGINE_FINAL = build/rotor_engine/results/sky130hd/rotor_engine/eco3
 
 .PHONY: rotor_engine-eco
 rotor_engine-eco: $(ROTOR_ENGINE_FINAL)/6_final.gds
@@ -147,23 +148,46 @@ $(ROTOR_ENGINE_ECO1)/6_final.odb: $(ROTOR_ENGINE_ECO1)/6_1_fill.odb
 # A round that stops with DRT-1231 lists the pin without access points (flow/lib/route_retry.tcl)
 # and runs again from its start with the wires at the listed pins' instances destroyed, as long
 # as each attempt lists a new pin.
-$(ROTOR_ENGINE_FINAL)/6_1_fill.odb: $(ROTOR_ENGINE_ECO1)/6_final.odb $(call stamp,flow/lib/extract.tcl flow/lib/route_eco.tcl flow/lib/route_retry.tcl flow/rotor_engine/eco_setup.tcl flow/rotor_engine/setup.tcl)
-	mkdir -p $(ROTOR_ENGINE_FINAL)
-	for kind in odb spef; do cp $(ROTOR_ENGINE_ECO1)/6_final.$$kind $(ROTOR_ENGINE_FINAL)/6_0_routed.$$kind || exit 1; done
-	cp $(ROTOR_ENGINE_ECO1)/6_1_fill.sdc $(ROTOR_ENGINE_FINAL)/6_0_routed.sdc
-	EXTRACT_ODB=$(ROTOR_ENGINE_FINAL)/6_0_routed.odb EXTRACT_PREFIX=$(ROTOR_ENGINE_FINAL)/6_0_routed \
+$(ROTOR_ENGINE_ECO2)/6_1_fill.odb: $(ROTOR_ENGINE_ECO1)/6_final.odb $(call stamp,flow/lib/extract.tcl flow/lib/route_eco.tcl flow/lib/route_retry.tcl flow/rotor_engine/eco_setup.tcl flow/rotor_engine/setup.tcl)
+	mkdir -p $(ROTOR_ENGINE_ECO2)
+	for kind in odb spef; do cp $(ROTOR_ENGINE_ECO1)/6_final.$$kind $(ROTOR_ENGINE_ECO2)/6_0_routed.$$kind || exit 1; done
+	cp $(ROTOR_ENGINE_ECO1)/6_1_fill.sdc $(ROTOR_ENGINE_ECO2)/6_0_routed.sdc
+	EXTRACT_ODB=$(ROTOR_ENGINE_ECO2)/6_0_routed.odb EXTRACT_PREFIX=$(ROTOR_ENGINE_ECO2)/6_0_routed \
 	  openroad -no_splash -exit -threads 12 flow/lib/extract.tcl
-	rm -f $(ROTOR_ENGINE_FINAL)/6_0_eco_free_pins.txt
+	rm -f $(ROTOR_ENGINE_ECO2)/6_0_eco_free_pins.txt
 	for attempt in 1 2 3 4 5; do \
 	  ECO_SETUP_TCL=flow/rotor_engine/eco_setup.tcl ECO_CORNER_SPEF=1 \
 	    ECO_SETUP_MARGIN=0.2 ECO_DESIGN_ARGS="-slew_margin 20 -cap_margin 10" \
 	    $(ROTOR_ENGINE_ECO) FLOW_VARIANT=eco2 run RUN_SCRIPT=flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco && break; \
+	  test "$$(sort -u $(ROTOR_ENGINE_ECO2)/6_0_eco_free_pins.txt 2>/dev/null | wc -l)" -eq $$attempt || exit 1; \
+	done
+	test -f $@
+
+$(ROTOR_ENGINE_ECO2)/6_final.odb: $(ROTOR_ENGINE_ECO2)/6_1_fill.odb
+	$(ROTOR_ENGINE_ECO) FLOW_VARIANT=eco2 do-6_report
+
+# The third round extracts the second's result and first makes the edits of
+# flow/rotor_engine/eco_edits.tcl: weak drivers sized up against the slew limit, delay cells on
+# the partition inputs whose hold margin at the top is within the difference that flat timing
+# showed, and clock buffers in front of the SRAM clock pins that arrive early against their
+# capture registers. Setup and hold are then repaired as in the second round.
+$(ROTOR_ENGINE_FINAL)/6_1_fill.odb: $(ROTOR_ENGINE_ECO2)/6_final.odb $(call stamp,flow/lib/extract.tcl flow/lib/route_eco.tcl flow/lib/route_retry.tcl flow/rotor_engine/eco_setup.tcl flow/rotor_engine/setup.tcl flow/rotor_engine/eco_edits.tcl)
+	mkdir -p $(ROTOR_ENGINE_FINAL)
+	for kind in odb spef; do cp $(ROTOR_ENGINE_ECO2)/6_final.$$kind $(ROTOR_ENGINE_FINAL)/6_0_routed.$$kind || exit 1; done
+	cp $(ROTOR_ENGINE_ECO2)/6_1_fill.sdc $(ROTOR_ENGINE_FINAL)/6_0_routed.sdc
+	EXTRACT_ODB=$(ROTOR_ENGINE_FINAL)/6_0_routed.odb EXTRACT_PREFIX=$(ROTOR_ENGINE_FINAL)/6_0_routed \
+	  openroad -no_splash -exit -threads 12 flow/lib/extract.tcl
+	rm -f $(ROTOR_ENGINE_FINAL)/6_0_eco_free_pins.txt
+	for attempt in 1 2 3 4 5; do \
+	  ECO_SETUP_TCL=flow/rotor_engine/eco_setup.tcl ECO_EDIT_TCL=flow/rotor_engine/eco_edits.tcl ECO_CORNER_SPEF=1 \
+	    ECO_SETUP_MARGIN=0.2 ECO_DESIGN_ARGS="-slew_margin 20 -cap_margin 10" \
+	    $(ROTOR_ENGINE_ECO) FLOW_VARIANT=eco3 run RUN_SCRIPT=flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco && break; \
 	  test "$$(sort -u $(ROTOR_ENGINE_FINAL)/6_0_eco_free_pins.txt 2>/dev/null | wc -l)" -eq $$attempt || exit 1; \
 	done
 	test -f $@
 
 $(ROTOR_ENGINE_FINAL)/6_final.gds: $(ROTOR_ENGINE_FINAL)/6_1_fill.odb $(BAR_GROUP_FINAL)/6_final.gds
-	$(ROTOR_ENGINE_ECO) FLOW_VARIANT=eco2 do-6_report do-gds
+	$(ROTOR_ENGINE_ECO) FLOW_VARIANT=eco3 do-6_report do-gds
 bar_group-clean_%:
 	$(BAR_GROUP) clean_$*
 

@@ -6,7 +6,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 lvs=${LVS_DIR:-build/signoff/rotor_engine/lvs}
 report=${LVS_REPORT:-build/signoff/rotor_engine/report.json}
-def=${LVS_DEF:-build/rotor_engine/results/sky130hd/rotor_engine/eco2/6_final.def}
+def=${LVS_DEF:-build/rotor_engine/results/sky130hd/rotor_engine/eco3/6_final.def}
 top=$lvs/rotor_engine.ext
 fail() { echo "FAIL analog_supply_lvs: $*"; exit 1; }
 [[ -f $top && -f $report && -f $def ]] || fail "missing $top, $report or $def"

@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_logs
 results_bar=build/bar_group/results/sky130hd/bar_group/eco3
-results_top=build/rotor_engine/results/sky130hd/rotor_engine/eco2
+results_top=build/rotor_engine/results/sky130hd/rotor_engine/eco3
 failed=()
 
 # Start one step in the background, logged on its own

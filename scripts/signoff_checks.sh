@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 bar_group_results=build/bar_group/results/sky130hd/bar_group/eco3
 top_results=build/rotor_engine/results/sky130hd/rotor_engine/base
-top_final=build/rotor_engine/results/sky130hd/rotor_engine/eco2
+top_final=build/rotor_engine/results/sky130hd/rotor_engine/eco3
 bar_group_odb=${BAR_GROUP_ODB:-$bar_group_results/6_final.odb}
 top_odb=${TOP_ODB:-$top_final/6_final.odb}
 grt_odb=${GRT_ODB:-$top_results/5_1_grt.odb}

@@ -14,8 +14,8 @@ sdc = ["constraints/rotor_engine_shift.sdc"]
 # Flow results
 [files]
 synth = "build/rotor_engine/synth.v"
-odb = "build/rotor_engine/results/sky130hd/rotor_engine/eco2/6_final.odb"
-gds = "build/rotor_engine/results/sky130hd/rotor_engine/eco2/6_final.gds"
+odb = "build/rotor_engine/results/sky130hd/rotor_engine/eco3/6_final.odb"
+gds = "build/rotor_engine/results/sky130hd/rotor_engine/eco3/6_final.gds"
 
 # Hardened partition
 [[macro]]

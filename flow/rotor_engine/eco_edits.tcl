@@ -1,0 +1,255 @@
+# Top's third repair round: edits ahead of the resizer
+#
+# Each edit answers one class that the second round left, read on the kit's extraction of the
+# second round's result (runs/12_release.rst):
+# 1. Slew: weak cells such as u_flux_sum0/_643_ (sky130_fd_sc_hd__a2111oi_0, 2.42 ns at the slow
+#    corner into 19 fF) that repair_design counts but neither resizes nor buffers. Each driver whose
+#    net is over the slew target takes the smallest larger size of its own family that meets it.
+# 2. Hold at the partitions' inputs: flat timing read -0.006 ns at the fast corner on
+#    u_bar_group0/coupling_data[11], where the top, which times the partition through its view,
+#    read +0.051 ns. Every partition input whose hold slack at the top is under the flow's margin
+#    plus that 0.057 ns difference gets a delay cell, if its setup slack can carry it.
+# 3. SRAM clock pins: a pin that arrives ahead of the middle of its capture registers' arrivals
+#    by more than the balance target allows gets a clock buffer in front of it.
+# ECO_EDIT_DRY_RUN=1 reports what would change and edits nothing.
+
+set edit_block [ord::get_db_block]
+set dry_run [expr {[info exists ::env(ECO_EDIT_DRY_RUN)] && $::env(ECO_EDIT_DRY_RUN) eq "1"}]
+set slew_target 0.60
+set hold_target [expr {$::env(HOLD_SLACK_MARGIN) + 0.06}]
+set sram_target 0.45
+
+proc edit_pin_slew {pin} {
+  set worst 0.0
+  foreach property {slew_max_rise slew_max_fall} {
+    set value [get_property $pin $property]
+    if {$value ne "" && $value > $worst} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+
+proc edit_net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set worst [expr {max($worst, [edit_pin_slew $pin])}]
+  }
+  return $worst
+}
+
+proc edit_dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# 1. Size weak drivers up
+proc edit_sizes {master} {
+  if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+_)([0-9]+)$} $master -> family size]} {
+    return {}
+  }
+  set sizes {}
+  foreach cell [get_lib_cells -quiet */${family}*] {
+    set name [get_name $cell]
+    if {[regexp "^${family}(\[0-9\]+)\$" $name -> other] && $other > $size && ![edit_dont_use $name]} {
+      lappend sizes [list $other $name]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 -unique $sizes] {lindex $entry 1}]
+}
+
+# Nets of the clock network stay with the tree
+set clock_nets {}
+foreach net [sta::find_all_clk_nets] {
+  dict set clock_nets [$net getName] 1
+}
+
+set resized 0
+set unresolved {}
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set drivers {}
+  foreach inst [$edit_block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isDoNotTouch] || [$master getType] ne "CORE"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        if {[$net isDoNotTouch] || [$net getSigType] eq "CLOCK" || [dict exists $clock_nets [$net getName]]} {
+          continue
+        }
+        set slew [edit_net_slew [get_nets [$net getName]]]
+        if {$slew > $slew_target} {
+          lappend drivers [list $inst [get_nets [$net getName]] $slew]
+        }
+      }
+    }
+  }
+  utl::info FLW 970 "ECO edits pass $pass: [llength $drivers] drivers over $slew_target ns"
+  foreach entry $drivers {
+    lassign $entry inst net before
+    set name [$inst getName]
+    set original [[$inst getMaster] getName]
+    set chosen ""
+    foreach candidate [edit_sizes $original] {
+      if {$dry_run} {
+        set chosen $candidate
+        break
+      }
+      $inst swapMaster [[ord::get_db] findMaster $candidate]
+      set chosen $candidate
+      if {[edit_net_slew $net] <= $slew_target} {
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      lappend unresolved $name
+      utl::info FLW 971 "ECO edits: $name ($original, [format %.3f $before] ns) has no larger size"
+    } else {
+      incr resized
+      utl::info FLW 972 "ECO edits: $name $original -> $chosen, [format %.3f $before] -> [format %.3f [edit_net_slew $net]] ns"
+    }
+  }
+  if {$dry_run} {
+    break
+  }
+}
+utl::info FLW 973 "ECO edits: $resized drivers resized, [llength $unresolved] left to repair_design"
+
+# 2. Delay the partitions' tight inputs
+set delayed 0
+foreach inst [$edit_block getInsts] {
+  if {[[$inst getMaster] getName] ne "bar_group"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [$iterm getSigType] eq "CLOCK"} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {$hold eq "" || $hold eq "INF" || $hold >= $hold_target} {
+      continue
+    }
+    set cell [expr {$setup > 3.0 ? "sky130_fd_sc_hd__dlygate4sd1_1" : "sky130_fd_sc_hd__buf_1"}]
+    if {$setup < 1.0} {
+      utl::info FLW 974 "ECO edits: [get_full_name $pin] hold [format %.3f $hold] ns left, setup only [format %.3f $setup] ns"
+      continue
+    }
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    if {$driver ne ""} {
+      set box [$driver getBBox]
+      set x [expr {($x + ([$box xMin] + [$box xMax]) / 2000.0) / 2}]
+      set y [expr {($y + ([$box yMin] + [$box yMax]) / 2000.0) / 2}]
+    }
+    utl::info FLW 975 "ECO edits: [get_full_name $pin] hold [format %.3f $hold] setup [format %.3f $setup] ns: $cell at $x $y"
+    if {!$dry_run} {
+      insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $pin -location [list $x $y] \
+        -buffer_name eco_hold_[incr delayed]
+    } else {
+      incr delayed
+    }
+  }
+}
+utl::info FLW 976 "ECO edits: $delayed partition inputs delayed"
+
+# 3. Delay early SRAM clock pins
+proc edit_arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  return [expr {$value eq "" || $value eq "INF" || $value eq "-INF" ? "" : $value}]
+}
+
+proc edit_capture_registers {pins} {
+  set registers {}
+  set frontier [lmap pin $pins {get_nets -quiet -of_objects $pin}]
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq ""} {
+        continue
+      }
+      foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set cell [get_cells -of_objects $load]
+        set ref [get_property $cell ref_name]
+        if {[regexp {^sky130_fd_sc_hd__s?e?df} $ref]} {
+          lappend registers [get_pins -of_objects $cell -filter "is_clock==1"]
+        } elseif {[regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal)} $ref]} {
+          lappend next [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $registers
+}
+
+set sram_buffers 0
+foreach inst [$edit_block getInsts] {
+  if {![string match sky130_sram_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach port {0 1} {
+    set clock [get_pins -quiet "[$inst getName]/clk$port"]
+    set outputs [get_pins -quiet "[$inst getName]/dout${port}*"]
+    if {$clock eq "" || $outputs eq ""} {
+      continue
+    }
+    set arrivals {}
+    foreach register [edit_capture_registers $outputs] {
+      set value [edit_arrival $register]
+      if {$value ne ""} {
+        lappend arrivals $value
+      }
+    }
+    set at [edit_arrival $clock]
+    if {$at eq "" || ![llength $arrivals]} {
+      continue
+    }
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set middle [expr {($low + $high) / 2}]
+    set worst [expr {max(abs($at - $low), abs($high - $at))}]
+    set note "[get_full_name $clock] at [format %.3f $at] ns, registers [format %.3f $low] to [format %.3f $high] ns"
+    if {$worst <= $sram_target} {
+      utl::info FLW 977 "ECO edits: $note, within $sram_target ns"
+      continue
+    }
+    if {$at >= $middle} {
+      utl::info FLW 978 "ECO edits: $note, late: no buffer can help"
+      continue
+    }
+    utl::info FLW 979 "ECO edits: $note, early by [format %.3f [expr {$middle - $at}]] ns: clock buffers"
+    # Each clkbuf_2 adds about 0.1 ns at the slow corner; add them one at a time until the pin
+    # reaches the middle less half a step.
+    set iterm [$inst findITerm clk$port]
+    set steps 0
+    while {!$dry_run && $at < $middle - 0.05 && $steps < 8} {
+      set net [$iterm getNet]
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net [get_nets [$net getName]] -load_pins $clock \
+        -location [list $x $y] -buffer_name eco_sram_clock_[incr sram_buffers]
+      set at [edit_arrival $clock]
+      incr steps
+    }
+    if {!$dry_run} {
+      utl::info FLW 980 "ECO edits: [get_full_name $clock] now at [format %.3f $at] ns after $steps buffers"
+    }
+  }
+}
