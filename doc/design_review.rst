@@ -215,7 +215,7 @@ Findings from the design work
      - status
    * - R20
      - With C below 2^-7, couplings below 2 and G below 2, the loadable
-       machine has |K| of at most about 0.44 and L_s + K of at least 0.5, so
+       machine has \|K\| of at most about 0.44 and L_s + K of at least 0.5, so
        its leakage coefficient is at least about 0.5. A machine with the
        review's 0.07 does not fit the formats.
      - serious

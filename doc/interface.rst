@@ -89,15 +89,15 @@ taken only while no step is in progress. The top never sends one otherwise.
 Factor addresses for segment k are 16k + i. A 2x2 block is stored row by
 row (M[0][0], M[0][1], M[1][0], M[1][1]).
 
-=============  =============
-address        factor
-=============  =============
-16k + 0 to 3   ``B_k``
-16k + 4 to 7   ``A_k``
-16k + 8 to 11  ``NL_k``
-16k + 12 to 15 ``NU_k``
-16S, 16S + 1   ``C[0]``, ``C[1]``
-=============  =============
+==============  ==================
+address         factor
+==============  ==================
+16k + 0 to 3    ``B_k``
+16k + 4 to 7    ``A_k``
+16k + 8 to 11   ``NL_k``
+16k + 12 to 15  ``NU_k``
+16S, 16S + 1    ``C[0]``, ``C[1]``
+==============  ==================
 
 Gate-capture macro
 ------------------
@@ -105,17 +105,16 @@ Gate-capture macro
 ``gate_capture`` is a 300 x 400 um black box that timestamps the six gate
 signals. All its digital pins are on ``clk``.
 
-===============  ====  =====  ======================================================
-pin              dir   width  meaning
-===============  ====  =====  ======================================================
-``clk``          in    1      main clock
-``gate_in``      in    6      bit 2p is the upper gate and 2p+1 the lower gate of phase p
-``control``      in    16     ``[15]`` arm, ``[14:0]`` window length W in cycles
-``timestamp``    out   64     result of the last window
-``VDD``, ``VSS`` pwr          digital supply, 3 mA
-``VDDA``,        pwr          analog supply, south edge
-``VSSA``
-===============  ====  =====  ======================================================
+==================  ===  =====  ===========================================================
+pin                 dir  width  meaning
+==================  ===  =====  ===========================================================
+``clk``             in   1      main clock
+``gate_in``         in   6      bit 2p is the upper gate and 2p+1 the lower gate of phase p
+``control``         in   16     ``[15]`` arm, ``[14:0]`` window length W in cycles
+``timestamp``       out  64     result of the last window
+``VDD``, ``VSS``    pwr         digital supply, 3 mA
+``VDDA``, ``VSSA``  pwr         analog supply, south edge
+==================  ===  =====  ===========================================================
 
 While arm is low the macro's counters are held at zero. At the first edge
 where arm is high a window of W cycles starts, and windows then follow each
@@ -225,23 +224,23 @@ Run-time parameters
 All parameters are 18-bit signed, except ``GATE_RANGE`` and ``STEP_PERIOD``,
 which are unsigned. A main reset loads the reset values.
 
-=======  ==============  =====  ========  =============================================
-address  name            reset  scale     meaning
-=======  ==============  =====  ========  =============================================
-0        ``RS_H``        0      2^-20     stator resistance times step
-1 to 4   ``K00`` to      0      2^-14     rotor air-gap response K, row by row
+=======  ===============  =====  =====  ===============================================
+address  name             reset  scale  meaning
+=======  ===============  =====  =====  ===============================================
+0        ``RS_H``         0      2^-20  stator resistance times step
+1 to 4   ``K00`` to       0      2^-14  rotor air-gap response K, row by row
          ``K11``
-5 to 8   ``G00`` to      0      2^-12     (L_s + K)^-1, row by row
+5 to 8   ``G00`` to       0      2^-12  (L_s + K)^-1, row by row
          ``G11``
-9        ``VA``          0                volt-second gain, alpha
-10       ``VB``          0                volt-second gain, beta
-11       ``INV_J``       0      2^-34     step over inertia
-12       ``T_LOAD``      0      2^-14     load torque
-13       ``FRICTION``    0      2^-20     viscous friction
-14       ``ANGLE_GAIN``  0                angle advance per speed, 2^-8 of an angle unit
-15       ``GATE_RANGE``  150              gate-capture window, cycles (bits [14:0])
-16       ``STEP_PERIOD`` 150              step interval, cycles (bits [7:0], 0 means 256)
-=======  ==============  =====  ========  =============================================
+9        ``VA``           0             volt-second gain, alpha
+10       ``VB``           0             volt-second gain, beta
+11       ``INV_J``        0      2^-34  step over inertia
+12       ``T_LOAD``       0      2^-14  load torque
+13       ``FRICTION``     0      2^-20  viscous friction
+14       ``ANGLE_GAIN``   0             angle advance per speed, 2^-8 of an angle unit
+15       ``GATE_RANGE``   150           gate-capture window, cycles (bits [14:0])
+16       ``STEP_PERIOD``  150           step interval, cycles (bits [7:0], 0 means 256)
+=======  ===============  =====  =====  ===============================================
 
 A value other than 150 in ``STEP_PERIOD`` or ``GATE_RANGE`` is for test only.
 

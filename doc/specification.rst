@@ -67,7 +67,7 @@ coefficient a 2x2 block. S is 4 in this design (see `Segment count`_).
 The state of segment k is its loop current j_k, the sum of the branch currents
 of segments 0 to k. In loop currents the slot leakage inductance is
 block-diagonal (l_k) and the resistance is block-tridiagonal. With branch
-current i_k = j_k - j_k-1 (j_-1 = 0), branch voltage v_k = R_k i_k and
+current i_k = j_k - j_k-1 (j\_-1 = 0), branch voltage v_k = R_k i_k and
 v_S = 0, loop k obeys
 
     (R j)_k + (l_k / h) (j_k(n+1) - j_k(n)) = c u_b(n) for k = S-1, else 0,
@@ -150,7 +150,7 @@ Partition step
 For each bar the partition computes, per component c of a 2-vector and with
 row c of each block written as (M[c][0], M[c][1]):
 
-#. Branch currents: ``b_k = sat32(j_k - j_k-1)`` with j_-1 = 0.
+#. Branch currents: ``b_k = sat32(j_k - j_k-1)`` with j\_-1 = 0.
 
 #. History, own branch, for every k:
    ``r'_k = sat32(j0 + floor((B_k[c][0] opj(b_k,0) + B_k[c][1] opj(b_k,1)) / 2^10))``
@@ -250,8 +250,8 @@ Stator model
 
 The stator sees the rotor's reply one step late, through psi(n-1), so it
 solves with the transient inductance (L_s + K)^-1, where K is the rotor's
-air-gap response. Per axis c, with the parameters of the table in
-`Run-time parameters`_:
+air-gap response. Per axis c, with the parameters of the interface
+document's section Run-time parameters:
 
 #. ``lambda_c(n) = sat32(lambda_c(n-1) + vs_c(n) - floor(RS_H opi(i_c(n-1)) / 2^12))``
 #. ``e_c = sat32(lambda_c(n) - psi_c(n-1) + floor((K_c0 opi(i_alpha(n-1)) + K_c1 opi(i_beta(n-1))) / 2^6))``
@@ -302,14 +302,14 @@ idle.
 DAC word
 ~~~~~~~~
 
-=============  ====================================================  =======
-field          value                                                 scale
-=============  ====================================================  =======
-[63:48] ia     ``sat16(floor(i_alpha(n) / 2^8))``                    2^-12
+=============  =======================================================================  =====
+field          value                                                                    scale
+=============  =======================================================================  =====
+[63:48] ia     ``sat16(floor(i_alpha(n) / 2^8))``                                       2^-12
 [47:32] ib     ``sat16(floor((56756 opi(i_beta(n)) - 32768 opi(i_alpha(n))) / 2^18))``  2^-12
-[31:16] speed  ``sat16(floor(w(n+1) / 2^16))``                       2^-12
-[15:0] torque  ``sat16(floor(T / 2^10))``                            2^-12
-=============  ====================================================  =======
+[31:16] speed  ``sat16(floor(w(n+1) / 2^16))``                                          2^-12
+[15:0] torque  ``sat16(floor(T / 2^10))``                                               2^-12
+=============  =======================================================================  =====
 
 The constant 56756 is sqrt(3)/2 with a scale of 2^-16.
 
@@ -440,12 +440,12 @@ carries a 10% derate.
 Clocks and modes
 ----------------
 
-==========  ==========  =========  ===========================================
-clock       port        period     drives
-==========  ==========  =========  ===========================================
-clk         ``clk``     13.333 ns  engine logic, partitions, SRAMs, gate capture
-host_clk    ``host_clk`` 16.0 ns   host side of both FIFOs
-==========  ==========  =========  ===========================================
+========  ============  =========  =============================================
+clock     port          period     drives
+========  ============  =========  =============================================
+clk       ``clk``       13.333 ns  engine logic, partitions, SRAMs, gate capture
+host_clk  ``host_clk``  16.0 ns    host side of both FIFOs
+========  ============  =========  =============================================
 
 The two clocks are asynchronous. The modes are ``func`` and ``shift``. In
 ``shift`` both clocks run at 40 ns (25 MHz). Scan uses muxed-D flops, and

@@ -81,15 +81,15 @@ the tracks, yellow 80%, red full, macros grey). The top's logic gathers at
 the south end of the spine, over the stator and mechanical models, where
 met2 and met4 are fullest.
 
-==========================  ============  ===========  ===========
-run                         die (um)      tree WNS     overflow
-==========================  ============  ===========  ===========
-15, 250 um spine            2,122 x 2,927 -0.912 [1]_  48,027
-16, 530 um spine            2,402 x 2,927 -1.322 [2]_  6,248
-17, channels kept free      2,402 x 2,927 +0.001       8,993
-19, 600 um band             2,402 x 3,046 -0.044       786
-20, table SRAMs 100 um      2,402 x 3,046 +0.023       0
-==========================  ============  ===========  ===========
+======================  =============  ===========  ========
+run                     die (um)       tree WNS     overflow
+======================  =============  ===========  ========
+15, 250 um spine        2,122 x 2,927  -0.912 [1]_  48,027
+16, 530 um spine        2,402 x 2,927  -1.322 [2]_  6,248
+17, channels kept free  2,402 x 2,927  +0.001       8,993
+19, 600 um band         2,402 x 3,046  -0.044       786
+20, table SRAMs 100 um  2,402 x 3,046  +0.023       0
+======================  =============  ===========  ========
 
 .. [1] a trial with the functional case analysis, on placement estimates
 .. [2] the flow's own figure, with the scan enable at a 6 ns budget

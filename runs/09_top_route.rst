@@ -121,14 +121,14 @@ Flat timing on run 20
 parasitics (each partition copy by its path). Worst slack in ns, setup /
 hold:
 
-======  ============  ==============  ============  ===============  ==============
-mode    corner        whole design    gate_capture  SRAM inputs      boundary
-======  ============  ==============  ============  ===============  ==============
-func    ss_100C_1v60  0.035 / -0.025  0.609 / 1.403 9.881 / -0.025   1.583 / 0.302
-func    ff_n40C_1v95  4.881 / -0.016  8.552 / 0.019 11.951 / -0.016  8.987 / 0.023
-shift   ss_100C_1v60  0.479 / -0.025  27.28 / 1.403 36.55 / -0.025   3.063 / 0.302
-shift   ff_n40C_1v95  9.309 / -0.016  35.22 / 0.019 38.62 / -0.016   9.706 / 0.023
-======  ============  ==============  ============  ===============  ==============
+=====  ============  ==============  =============  ===============  =============
+mode   corner        whole design    gate_capture   SRAM inputs      boundary
+=====  ============  ==============  =============  ===============  =============
+func   ss_100C_1v60  0.035 / -0.025  0.609 / 1.403  9.881 / -0.025   1.583 / 0.302
+func   ff_n40C_1v95  4.881 / -0.016  8.552 / 0.019  11.951 / -0.016  8.987 / 0.023
+shift  ss_100C_1v60  0.479 / -0.025  27.28 / 1.403  36.55 / -0.025   3.063 / 0.302
+shift  ff_n40C_1v95  9.309 / -0.016  35.22 / 0.019  38.62 / -0.016   9.706 / 0.023
+=====  ============  ==============  =============  ===============  =============
 
 The SRAM read paths had 3.779 ns of setup slack at the slow corner. The clock
 balance script on run 20 put gate_capture within 0.196 ns of its interface
