@@ -170,8 +170,9 @@ $(ROTOR_ENGINE_ECO2)/6_final.odb: $(ROTOR_ENGINE_ECO2)/6_1_fill.odb
 # flow/rotor_engine/eco_edits.tcl: weak drivers sized up against the slew limit, delay cells on
 # the partition inputs whose hold margin at the top is within the difference that flat timing
 # showed, and clock buffers in front of the SRAM clock pins that arrive early against their
-# capture registers. Setup and hold are then repaired as in the second round.
-$(ROTOR_ENGINE_FINAL)/6_1_fill.odb: $(ROTOR_ENGINE_ECO2)/6_final.odb $(call stamp,flow/lib/extract.tcl flow/lib/route_eco.tcl flow/lib/route_retry.tcl flow/rotor_engine/eco_setup.tcl flow/rotor_engine/setup.tcl flow/rotor_engine/eco_edits.tcl)
+# capture registers. Setup and hold are then repaired as in the second round. A partition input
+# whose rerouted wire still breaks the antenna ratio after the diodes gets a buffer beside it.
+$(ROTOR_ENGINE_FINAL)/6_1_fill.odb: $(ROTOR_ENGINE_ECO2)/6_final.odb $(call stamp,flow/lib/extract.tcl flow/lib/route_eco.tcl flow/lib/route_retry.tcl flow/rotor_engine/eco_setup.tcl flow/rotor_engine/setup.tcl flow/rotor_engine/eco_edits.tcl flow/rotor_engine/antenna_eco.tcl)
 	mkdir -p $(ROTOR_ENGINE_FINAL)
 	for kind in odb spef; do cp $(ROTOR_ENGINE_ECO2)/6_final.$$kind $(ROTOR_ENGINE_FINAL)/6_0_routed.$$kind || exit 1; done
 	cp $(ROTOR_ENGINE_ECO2)/6_1_fill.sdc $(ROTOR_ENGINE_FINAL)/6_0_routed.sdc
@@ -180,6 +181,7 @@ $(ROTOR_ENGINE_FINAL)/6_1_fill.odb: $(ROTOR_ENGINE_ECO2)/6_final.odb $(call stam
 	rm -f $(ROTOR_ENGINE_FINAL)/6_0_eco_free_pins.txt
 	for attempt in 1 2 3 4 5; do \
 	  ECO_SETUP_TCL=flow/rotor_engine/eco_setup.tcl ECO_EDIT_TCL=flow/rotor_engine/eco_edits.tcl ECO_CORNER_SPEF=1 \
+	    ECO_ANTENNA_BUFFER_TCL=flow/rotor_engine/antenna_eco.tcl \
 	    ECO_SETUP_MARGIN=0.2 ECO_DESIGN_ARGS="-slew_margin 20 -cap_margin 10" \
 	    $(ROTOR_ENGINE_ECO) FLOW_VARIANT=eco3 run RUN_SCRIPT=flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco && break; \
 	  test "$$(sort -u $(ROTOR_ENGINE_FINAL)/6_0_eco_free_pins.txt 2>/dev/null | wc -l)" -eq $$attempt || exit 1; \

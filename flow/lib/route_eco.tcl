@@ -101,11 +101,60 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end
 detailed_route {*}$route_args
 
 # Repair antennas on the new wires
-set rounds 0
-while {[check_antennas] && $rounds < 5} {
-  repair_antennas -iterations 5 -ratio_margin 10 -diode_only
+proc eco_repair_antennas {route_args} {
+  set rounds 0
+  while {[check_antennas] && $rounds < 5} {
+    repair_antennas -iterations 5 -ratio_margin 10 -diode_only
+    detailed_route {*}$route_args
+    incr rounds
+  }
+}
+eco_repair_antennas $route_args
+
+# Buffer the pins that diodes cannot mend
+# The router may move wires of nets that the round did not change. At the top, a rerouted net
+# into a partition input can then break the met4 side-area ratio against the partition view's
+# small gate area, which no diode lifts (the top's third round kept one on
+# u_bar_group0/stator_current[1] after five rounds of diodes). ECO_ANTENNA_BUFFER_TCL inserts
+# buffers beside such pins; the new cells are legalized and their nets routed once more.
+set passes 0
+while {[env_var_exists_and_non_empty ECO_ANTENNA_BUFFER_TCL] && [check_antennas] && $passes < 2} {
+  incr passes
+  set nets_before [net_signatures]
+  set insts_before {}
+  foreach inst [$block getInsts] {
+    dict set insts_before [$inst getName] 1
+  }
+  global_route -start_incremental
+  source $::env(ECO_ANTENNA_BUFFER_TCL)
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $insts_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
+        && ![string match *conb_1 [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+  set changed 0
+  dict for {name pins} [net_signatures] {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr changed
+    }
+  }
+  utl::info FLW 963 "ECO antenna pass $passes: $changed nets to route again"
+  global_route -end_incremental
   detailed_route {*}$route_args
-  incr rounds
+  eco_repair_antennas $route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 

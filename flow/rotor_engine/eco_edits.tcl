@@ -159,7 +159,7 @@ foreach inst [$edit_block getInsts] {
     }
     utl::info FLW 975 "ECO edits: [get_full_name $pin] hold [format %.3f $hold] setup [format %.3f $setup] ns: $cell at $x $y"
     if {!$dry_run} {
-      insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $pin -location [list $x $y] \
+      insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
         -buffer_name eco_hold_[incr delayed]
     } else {
       incr delayed
@@ -239,11 +239,10 @@ foreach inst [$edit_block getInsts] {
     set iterm [$inst findITerm clk$port]
     set steps 0
     while {!$dry_run && $at < $middle - 0.05 && $steps < 8} {
-      set net [$iterm getNet]
       set box [$iterm getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
       set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
-      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net [get_nets [$net getName]] -load_pins $clock \
+      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins $clock \
         -location [list $x $y] -buffer_name eco_sram_clock_[incr sram_buffers]
       set at [edit_arrival $clock]
       incr steps
