@@ -11,6 +11,9 @@
 #    plus that 0.057 ns difference gets a delay cell, if its setup slack can carry it.
 # 3. SRAM clock pins: a pin that arrives ahead of the middle of its capture registers' arrivals
 #    by more than the balance target allows gets a clock buffer in front of it.
+# 4. Clock slew: clkbuf_5_9__f_net24901_regs, a clkbuf_16, drove 30 leaf buffers at 0.776 ns at
+#    the slow corner. A clock net over the target whose driver is already a clkbuf_16 is split:
+#    a second clkbuf_16 on the same input takes the half of the loads on its side.
 # ECO_EDIT_DRY_RUN=1 reports what would change and edits nothing.
 
 set edit_block [ord::get_db_block]
@@ -252,3 +255,81 @@ foreach inst [$edit_block getInsts] {
     }
   }
 }
+
+# 4. Split clock nets that the largest clock buffer cannot drive
+proc edit_load_arrivals {loads} {
+  set arrivals {}
+  foreach load $loads {
+    set iterm [lindex $load 0]
+    set value [edit_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    if {$value ne ""} {
+      lappend arrivals $value
+    }
+  }
+  return [expr {[llength $arrivals] ? [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]] : {0 0}}]
+}
+
+set clock_slew_target 0.70
+set clock_splits 0
+foreach inst [$edit_block getInsts] {
+  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16"} {
+    continue
+  }
+  set output [$inst findITerm X]
+  set input [$inst findITerm A]
+  set net [$output getNet]
+  if {$net eq "NULL" || [$input getNet] eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {[llength $loads] < 8 || [llength [$net getBTerms]]} {
+    continue
+  }
+  set sta_net [get_nets [$net getName]]
+  set before [edit_net_slew $sta_net]
+  if {$before <= $clock_slew_target} {
+    continue
+  }
+  # Split along the wider spread of the loads
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  set moved [lrange $sorted $half end]
+  set arrivals_before [edit_load_arrivals $loads]
+  if {$dry_run} {
+    utl::info FLW 981 "ECO edits: [$inst getName] drives [llength $loads] loads at [format %.3f $before] ns; [llength $moved] would move"
+    continue
+  }
+  incr clock_splits
+  set clone [odb::dbInst_create $edit_block [$inst getMaster] eco_clock_split_$clock_splits]
+  set clone_net [odb::dbNet_create $edit_block eco_clock_split_net_$clock_splits]
+  $clone_net setSigType CLOCK
+  [$clone findITerm A] connect [$input getNet]
+  [$clone findITerm X] connect $clone_net
+  set sum_x 0
+  set sum_y 0
+  foreach load $moved {
+    lassign $load iterm x y
+    $iterm disconnect
+    $iterm connect $clone_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $clone setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $clone setPlacementStatus PLACED
+  set after [expr {max([edit_net_slew $sta_net], [edit_net_slew [get_nets [$clone_net getName]]])}]
+  set arrivals_after [edit_load_arrivals $loads]
+  utl::info FLW 982 [format "ECO edits: %s split, %d of %d loads to %s, slew %.3f -> %.3f ns, load arrivals %.3f..%.3f -> %.3f..%.3f ns" \
+    [$inst getName] [llength $moved] [llength $loads] [$clone getName] $before $after \
+    {*}$arrivals_before {*}$arrivals_after]
+}
+utl::info FLW 983 "ECO edits: $clock_splits clock nets split"
