@@ -332,6 +332,50 @@ threads, runs 8 to 17 eight; from run 18 on the repair rounds and the top use si
      - 0
      - 460,997
      - `12_release.rst <12_release.rst>`_
+   * - 28
+     - rotor_engine
+     - b65e16b
+     - third repair round on run 27, sign-off
+     - +0.242
+     - 0.000
+     - +0.048
+     - 0
+     - 0
+     - n/a
+     - `13_closing.rst <13_closing.rst>`_
+   * - 29
+     - rotor_engine
+     - b65e16b
+     - third round trial with fixes, sign-off
+     - +0.242
+     - 0.000
+     - +0.048
+     - 0
+     - 0
+     - n/a
+     - `13_closing.rst <13_closing.rst>`_
+   * - 30
+     - bar_group
+     - b65e16b
+     - clean rebuild, GDS, sign-off
+     - +0.122
+     - 0.000
+     - +0.062
+     - 0
+     - 0
+     - n/a
+     - `13_closing.rst <13_closing.rst>`_
+   * - 31
+     - rotor_engine
+     - b65e16b
+     - clean rebuild, GDS, sign-off
+     - +0.242
+     - 0.000
+     - +0.048
+     - 0
+     - 0
+     - n/a
+     - `13_closing.rst <13_closing.rst>`_
 
 ``signoff.csv`` holds the main figures of partition run 24 (which run 26
 matched within 2%) and of top run 27. It is written by
