@@ -93,3 +93,22 @@ layout                 pass                                 pass
 
 Outlines are unchanged: partition 1,138.50 x 582.08 um (26,691 cells), top
 2,402.12 x 3,046.40 um (43,244 cells). Power at tt: 19.9 and 171.4 mW.
+
+Sign-off of runs 30 and 31 with the empty pending list
+------------------------------------------------------
+
+On the databases of runs 30 and 31, at ``ce6c286`` (whose flow and
+configuration equal ``6839660``'s but for the emptied pending list):
+
+* ``signoff run signoff/rotor_engine.toml``: SIGNOFF PASS, 30 checks passed,
+  not applicable: lock, frozen, rebuilt, faults (24 minutes). Its ``record``
+  check passed 16 of 16 figures against ``signoff.csv``.
+* ``signoff run signoff/bar_group.toml --release``: SIGNOFF PASS, 28 checks
+  passed, not applicable: lock, frozen, macros, rebuilt, levels, faults
+  (10 minutes).
+* ``signoff run signoff/rotor_engine.toml --release``: SIGNOFF PASS, 30
+  checks passed, not applicable: lock, frozen, rebuilt, faults (25 minutes).
+
+The ``lock`` check is not applicable in a clone outside the project's
+workspace, which has no locked copy to compare; ``signoff lock`` in the
+workspace printed LOCK PASS (0 of 2 locked files missing or changed).
