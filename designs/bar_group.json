@@ -62,7 +62,8 @@
       "+test=saturation",
       "+test=decay",
       "+test=vstep",
-      "+test=angle63"
+      "+test=angle63",
+      "+test=factors"
     ]
   },
   "spec": "doc/specification.rst",

@@ -96,6 +96,7 @@ def scenarios():
     ))
 
     result.append(leakage_scenario())
+    result.append(factors_scenario(tables, factor_words, parameters))
     return result
 
 
@@ -141,6 +142,42 @@ def saturation_scenario(tables):
         sinusoidal_gates(540, 65, 4 * machine.BASE_FREQUENCY),
         parameters, factor_words, tables[:4] + [gain_words, slot_words],
         state=(0x7FFF0000, 0x40000000),
+    )
+
+
+# Full-scale factors that carry current into every segment
+# The standard machine's lower segments carry almost no current in a few hundred steps, so most
+# bits of their factor words never reach the flux. These blocks couple the segments at full scale,
+# and each word also sets the low 12 bits that the standard machine's word leaves clear.
+def factors_scenario(tables, standard_words, parameters):
+    segments = rotor_model.SEGMENTS
+    unused = {(1, segments - 1), (2, 0), (3, segments - 1)}
+    full = 131071
+    blocks = (
+        ((-0.6, 1.0), (-1.0, -0.6)),
+        ((1.0, 0.5), (0.4, 1.0)),
+        ((1.0, 0.3), (0.4, 0.7)),
+        ((0.9, 0.35), (0.3, 1.0)),
+    )
+
+    # Damp the own branch and turn current between the conductors
+    factor_words = []
+    for k in range(segments):
+        for kind, block in enumerate(blocks):
+            for row in block:
+                for value in row:
+                    factor_words.append(0 if (kind, k) in unused else int(value * full))
+    factor_words += [-full, -full // 2]
+
+    # Set the low bits left clear by the standard machine
+    factor_words = [
+        word | (~standard & 0xFFF) if word else 0
+        for word, standard in zip(factor_words, standard_words)
+    ]
+    return Scenario(
+        "factors",
+        sinusoidal_gates(300, 65, machine.BASE_FREQUENCY / 2, phase=0.5),
+        parameters, factor_words, tables,
     )
 
 

@@ -2007,6 +2007,14 @@ module rotor_engine_tb;
     note($sformatf("%0d DAC words compared", dac_compared));
   endtask
 
+  // Full-scale factors in every segment
+  // The standard machine's lower segments carry too little current for most factor bits to
+  // reach the flux, so this case loads factors that drive every segment at full scale.
+  task automatic test_factors();
+    note("full-scale factors, compared bit-exactly with the model");
+    run_case("factors", 1'b0);
+  endtask
+
   // Choose and run the test
   initial begin
     int unsigned seed = 1;
@@ -2043,6 +2051,7 @@ module rotor_engine_tb;
         run_after_reset("leakage");
       end
       "leakage": run_case("leakage", 1'b0);
+      "factors": test_factors();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
