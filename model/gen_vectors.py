@@ -96,6 +96,8 @@ def scenarios():
     ))
 
     result.append(leakage_scenario())
+    result.append(reverse_scenario(tables, factor_words, parameters))
+    result.append(ladder_scenario(tables, parameters))
     return result
 
 
@@ -141,6 +143,40 @@ def saturation_scenario(tables):
         sinusoidal_gates(540, 65, 4 * machine.BASE_FREQUENCY),
         parameters, factor_words, tables[:4] + [gain_words, slot_words],
         state=(0x7FFF0000, 0x40000000),
+    )
+
+
+# Negative-sequence volt-second step on a rotor running backward at the speed clamp
+# Phase c leads phase b, so both voltage axes go negative, and the speed starts 1000 counts
+# above its negative limit, so the load torque holds it on that clamp.
+def reverse_scenario(tables, factor_words, parameters):
+    steps = 120
+    step_gates = [(IDLE_COUNT,) * 3] * 20 + [(45, 60, 120)] * (steps - 20)
+    return Scenario(
+        "reverse", step_gates, parameters, factor_words, tables,
+        state=(-(1 << 31) + 1000, 0x90000000),
+    )
+
+
+# Unstable ladder whose lowest segments carry large branch currents into the flux
+# Only conductor 0 has factors. The own-branch factors of segments 0 to 2 make their currents
+# grow, so the drive spreads down the bar within the run and the branch above segment 0 carries
+# a few per-unit. A fast sinusoidal drive swings the stator current between its clamps, and the
+# rotor stands still.
+def ladder_scenario(tables, parameters):
+    own = (131071, 131071, 131071, -131072)
+    above = (-103386, 131071, -131072, 0)
+    lower = (0, -131072, -131072, 131071)
+    upper = (-131072, 131071, 131071, 0)
+    factor_words = []
+    for k in range(rotor_model.SEGMENTS):
+        for value in (own[k], above[k], lower[k], upper[k]):
+            factor_words += [value, 0, 0, 0]
+    factor_words += [-131072, 0]
+    return Scenario(
+        "ladder",
+        sinusoidal_gates(300, 64, 16 * machine.BASE_FREQUENCY),
+        with_changes(parameters, {"INV_J": 0}), factor_words, tables,
     )
 
 

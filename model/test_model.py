@@ -221,7 +221,7 @@ def test_vectors_regenerate_identically(tmp_path):
         steps, words, clamps[scenario.name] = gen_vectors.generate(scenario, tmp_path)
         print(f"vectors: {scenario.name} regenerated, {steps} steps, {words} configuration words")
     names = sorted(path.name for path in tmp_path.iterdir())
-    assert len(names) == 30
+    assert len(names) == 40
     match, mismatch, errors = filecmp.cmpfiles(gen_vectors.CASES, tmp_path, names, shallow=False)
     assert mismatch == [] and errors == []
 
@@ -234,6 +234,8 @@ def test_vectors_regenerate_identically(tmp_path):
         "saturation_index", "opf", "net_torque", "opn", "speed", "dac_ib", "dac_torque",
     }
     assert reachable <= set(clamps["saturation"])
+    assert set(clamps["reverse"]) == {"speed"}
+    assert "current" not in clamps["ladder"] and "branch" not in clamps["ladder"]
 
 
 def test_angle63_stays_at_last_index():
@@ -252,3 +254,40 @@ def test_angle63_stays_at_last_index():
     interpolated = engine.couplings(0, engine.angle)[6]
     print(f"angle63: bar 6 coupling {interpolated}, its word at index 0 {wrapped}")
     assert all(abs(interpolated[c] - wrapped[c]) <= 64 for c in range(2))
+
+
+def scenario_engine(name):
+    scenario = next(item for item in gen_vectors.scenarios() if item.name == name)
+    engine = rotor_model.RotorEngine()
+    for words in gen_vectors.configuration(scenario).packets:
+        engine.execute(words)
+    return scenario, engine
+
+
+def test_reverse_drives_both_axes_negative():
+    scenario, engine = scenario_engine("reverse")
+    volt_seconds = engine.volt_seconds(scenario.gates[-1])
+    print(f"reverse: volt-seconds {volt_seconds} per step")
+    assert all(value < 0 for value in volt_seconds)
+
+    # Check the speed reaches its negative clamp and stays there
+    rotor_model.run(engine, scenario.gates)
+    assert engine.speed == -(1 << 31)
+
+
+def test_ladder_reaches_the_lowest_branches():
+    scenario, engine = scenario_engine("ladder")
+    largest = [0] * rotor_model.SEGMENTS
+    latched = (0, 0, 0)
+    for counts in scenario.gates:
+        engine.step(latched)
+        latched = counts
+        for bar in engine.partitions[0].currents:
+            for k in range(rotor_model.SEGMENTS):
+                below = bar[k - 1][0] if k > 0 else 0
+                largest[k] = max(largest[k], abs(bar[k][0] - below))
+    print(f"ladder: largest branch currents {[round(value / CURRENT_SCALE, 3) for value in largest]} per-unit")
+
+    # Check the branch above segment 0 passes one per-unit, so the low bits of A_0 reach its history
+    assert largest[1] > CURRENT_SCALE
+    assert engine.speed == 0
