@@ -75,7 +75,7 @@
       "+test=reset_min +seed=7",
       "+test=packets",
       "+test=stop_load",
-      "+test=angle63",
+      "+test=angle63_reverse_ladder",
       "+test=overrun",
       "+test=saturation",
       "+test=decay",

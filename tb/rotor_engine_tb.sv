@@ -2007,6 +2007,25 @@ module rotor_engine_tb;
     note($sformatf("%0d DAC words compared", dac_compared));
   endtask
 
+  // Run a further case from a main reset with idle gate pulses until its timing is learned
+  // The previous case's step grid would otherwise drive this case's counts into its first windows.
+  task automatic run_unaligned_after_reset(input string name);
+    gate_aligned_from = 64'h7FFF_FFFF_FFFF_FFFF;
+    run_after_reset(name);
+  endtask
+
+  // Drive a rotor that runs backward on its speed clamp with a negative-sequence voltage step
+  // Both voltage axes go negative, which no other case reaches with the standard gains.
+  task automatic test_reverse();
+    run_unaligned_after_reset("reverse");
+  endtask
+
+  // Solve an unstable ladder whose lowest branches carry large currents
+  // The history of segment 0 then reaches the flux within the run, down to the low bits of its factors.
+  task automatic test_ladder();
+    run_unaligned_after_reset("ladder");
+  endtask
+
   // Choose and run the test
   initial begin
     int unsigned seed = 1;
@@ -2043,6 +2062,13 @@ module rotor_engine_tb;
         run_after_reset("leakage");
       end
       "leakage": run_case("leakage", 1'b0);
+      "reverse": run_case("reverse", 1'b0);
+      "ladder": run_case("ladder", 1'b0);
+      "angle63_reverse_ladder": begin
+        run_case("angle63", 1'b0);
+        test_reverse();
+        test_ladder();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
