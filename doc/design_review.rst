@@ -7,9 +7,9 @@ reading the plan and the requirements again. Each row gives the failing case,
 its severity, the fix that the specification now carries (or the reason for
 none), and the test or run that covers it. The status column says what has
 been run on the design as it stands, with its commit. Bench and model
-results come from CI on the RTL of b65e16b, which the release build (runs 26
-and 27) kept; its gate-level simulation passes the bench on both final
-netlists.
+results come from CI on the RTL of b65e16b, which the release build (runs 32
+and 33, built from ``ce6c286``) kept; its gate-level simulation passes the
+bench on both final netlists.
 
 Bench runs are named by their ``+test=`` argument of the top-level testbench.
 Model tests are in ``model/test_model.py``.
@@ -65,7 +65,7 @@ First review
        leaves routing gaps above and below each SRAM.
      - floorplan check after placement, driver within 30 um of each address
        and write-mask pin
-     - passes on the routed top of release run 27 (``59e95d6``): worst 19.2 um
+     - passes on the routed top of release run 33 (``ce6c286``): worst 19.2 um
    * - R6
      - A reset of one side alone corrupts both FIFOs.
      - serious
@@ -106,19 +106,19 @@ First review
        configuration bus is narrow.
      - the top's global route with its congestion map
      - passes: no global route overflow with a 530 um spine and a 600 um
-       south band (runs 20 to 22, 25 and release run 27 at ``59e95d6``;
-       48,027 in run 15 with 250 um)
+       south band (runs 20 to 22, 25, 27, 31 and release run 33 at
+       ``ce6c286``; 48,027 in run 15 with 250 um)
    * - R12
      - The macro interface fails hold at the fast corner.
      - serious
      - The macro's fast view gives a minimum clock-to-output and hold time,
        and hold buffers are allowed on those pins.
      - sign-off and flat timing at the fast corner, both modes
-     - passes on release run 27 (``59e95d6``): sign-off hold +0.051 ns at
-       the fast corner in both modes; flat timing hold at the fast corner +0.095 ns
-       at the gate_capture interface and +0.217 ns at the SRAM inputs, with
-       gate_capture and the SRAM inputs met (run 20 had missed an SRAM address
-       by 0.025 ns, run 21 three coupling paths by 0.023 ns)
+     - passes on release run 33 (``ce6c286``): sign-off hold +0.048 ns at
+       the fast corner in both modes; flat timing hold at the fast corner
+       +0.095 ns at the gate_capture interface and +0.192 ns at the SRAM
+       inputs (run 20 had missed an SRAM address by 0.025 ns, run 21 three
+       coupling paths by 0.023 ns)
    * - R13
      - SRAM address pins cannot meet their 40 ps slew limit from far away.
      - serious
@@ -126,10 +126,11 @@ First review
        pin. A pin that no cell can meet is listed as a macro pin with the
        SDC's limit.
      - electrical check at the slow corner
-     - drivers placed within 30 um (worst 19.2 um, release run 27 at
-       ``59e95d6``); the electrical check holds the 128 listed pins to
-       0.75 ns and none of them misses; 73 slow-corner slew misses remain
-       elsewhere, most inside ``u_flux_sum0`` (open in the pending list)
+     - passes: drivers placed within 30 um (worst 19.2 um, release run 33
+       at ``ce6c286``); the electrical check holds the 128 listed pins to
+       0.75 ns and none of them misses, nor any other pin (run 27 had left
+       73 slow-corner slew misses elsewhere, which the third top repair
+       round removed)
    * - R14
      - The table SRAMs had no routing room on their south side.
      - minor
@@ -137,7 +138,8 @@ First review
        and 100 um between them.
      - the top's global and detailed route
      - passes: global route without overflow and detailed route with no
-       violations (runs 20 to 22, 25 and release run 27 at ``59e95d6``)
+       violations (runs 20 to 22, 25, 27, 31 and release run 33 at
+       ``ce6c286``)
 
 Second review
 -------------
@@ -172,7 +174,8 @@ Second review
      - bench runs ``reset_min``, ``reset_main``, ``reset_host``; the
        crossing check after layout
      - bench and unit bench pass at 884f515; crossing check passes on the
-       routed top (runs 21, 22, 25 and release run 27 at ``59e95d6``)
+       routed top (runs 21, 22, 25, 27, 31 and release run 33 at
+       ``ce6c286``)
    * - R17
      - After a main reset, payload can be taken for a header, overwrite a
        kept table and hang the link.

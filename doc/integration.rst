@@ -95,18 +95,18 @@ Supplies
 The block runs from 1.8 V on ``VDD``. The workload test (a sustained
 sinusoidal drive at the full step rate, ``+test=workload``) gives the
 activity for the power figures below, at the typical corner (tt, 1.80 V,
-25 C), from the sign-off runs of the release build (partition run 26, top run
-27). Glitch power is left out, because the activity comes from a simulation
+25 C), from the sign-off runs of the release build (partition run 32, top run
+33). Glitch power is left out, because the activity comes from a simulation
 without cell delays.
 
 =================================================  ==========  =========
 what the power counts                              power       ``VDD``
 =================================================  ==========  =========
-the top's own cells and clock tree                 33.7 mW     18.7 mA
+the top's own cells and clock tree                 33.8 mW     18.8 mA
 the macros as the top's power analysis counts      137.6 mW    76.4 mA
 them: four partitions, six SRAMs and
 ``gate_capture``
-the block in all                                   171.3 mW    95.2 mA
+the block in all                                   171.4 mW    95.2 mA
 one partition, from its own analysis               19.9 mW     11.1 mA
 =================================================  ==========  =========
 
@@ -136,7 +136,7 @@ domain, so no lockup latch is needed, and no chain ends on a synchronizer's
 first stage.
 
 The chain check (``scripts/check_chains.tcl``) traced these lengths in the
-release build's final databases (runs 26 and 27):
+release build's final databases (runs 32 and 33):
 
 ============  ===========================  ========  =============
 chains        through                      clock     flops

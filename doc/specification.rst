@@ -111,8 +111,13 @@ program rejects a machine whose factors do not fit.
 Machines
 ~~~~~~~~
 
-The model carries two machines (``model/machine.py``). Every test case loads
-the standard machine except ``leakage``, which loads the low-leakage machine.
+The model carries two machines (``model/machine.py``). The test cases load
+the standard machine, except ``leakage``, which loads the low-leakage machine,
+and three cases that load factor words of their own to reach bits that the
+standard machine leaves unused. ``saturation`` drives the clamps, ``factors``
+couples every segment at full scale with the low bits of each word set, and
+``ladder`` loads an unstable ladder on conductor 0 alone, whose lowest branches
+carry a few per-unit within the run.
 That machine has a closed slot opening, so its top leakage is about a quarter
 of the standard one's, and a stronger fundamental coupling. Both share the bar
 resistance, the slot leakage and the stator. The leakage coefficient sigma is
@@ -500,8 +505,8 @@ south band, 3,024.64 um high (die 2,402.12 x 3,046.40 um). Both are larger
 than the plan's 975 x 490 um and 1,940 x 2,520 um, because the RTL is larger
 than its estimate.
 
-As built in the release build (partition run 26, top run 27), the partition
-holds 26,691 cells at 57.8% utilization of its core, and the top 43,149 cells
+As built in the release build (partition run 32, top run 33), the partition
+holds 26,691 cells at 57.8% utilization of its core, and the top 43,244 cells
 of its own at 66.6% of the core outside the macros' share, as sign-off counts
 them. The floorplan check measured a spine of 530.28 um, channels of 25.00 um
 between the partitions and at least 20 um under each table SRAM, and the
@@ -550,17 +555,20 @@ at the partition's registers, so the partition keeps the rest of the period,
 less 0.4 ns of uncertainty. In shift mode they are 16 ns for the scan inputs
 and 19 ns for the outputs of a 40 ns period.
 
-Flat timing of the release build (partition run 26 inside top run 27, both
+Flat timing of the release build (partition run 32 inside top run 33, both
 netlists with their extracted parasitics) measured these worst slacks on the
 boundary paths of each group, setup at ss and hold at ff in functional mode:
-``coupling_*`` +6.395 and -0.006 ns, ``stator_*`` and ``factor_*`` +3.327
-and +0.600 ns, ``rst_n`` +2.755 and +1.496 ns, ``flux_*`` +0.892 and +0.551 ns,
-and ``scan_*`` +4.310 and +0.685 ns. The one miss, a coupling input of
-``u_bar_group0``, comes from the clock: the routed tree reaches the four
-partitions' clock pins at 3.485, 3.060, 2.581 and 1.757 ns (north to south)
+``coupling_*`` +6.396 and +0.078 ns, ``stator_*`` and ``factor_*`` +3.889
+and +0.601 ns, ``rst_n`` +3.134 and +1.376 ns, ``flux_*`` +0.890 and +0.550 ns,
+and ``scan_*`` +4.302 and +0.685 ns. The routed tree reaches the four
+partitions' clock pins at 3.488, 3.063, 2.584 and 1.757 ns (north to south)
 at ss, so the northern partition's registers are the latest, and the
 budgets, which count from the mean arrival at the partition's own registers,
-do not see that spread.
+do not see that spread. The top, timed through the partition's view, read
+hold at the coupling inputs up to 57 ps better than flat timing did (run 27:
++0.051 against -0.006 ns), so the top's third repair round puts a delay cell
+on each partition input whose hold slack at the top lies within 0.06 ns of
+the flow's margin and whose setup slack exceeds 10 ns (22 inputs).
 
 Clocking and margins
 --------------------
@@ -599,9 +607,14 @@ until the pin is clocked at the middle of the earliest and latest arrival of
 the registers that capture that port's read data, before and again after the
 clock net repair buffers its wire, because a
 fixed level left the coupling SRAMs' ``clk0`` up to 0.86 ns after their
-read-back registers. Each partition's clock pin is taken
-from as high up the tree as its own insertion delay (3.3 ns at the slow
-corner in the release build) asks for, so that the partition's registers are
+read-back registers. On the routed top, the third repair round puts
+one to four ``clkbuf_2`` cells in front of each SRAM pin that still comes
+before the middle of its capture registers' arrivals (five pins), and the
+clock balance script (``scripts/clock_balance.tcl``) measured every SRAM pin
+within 0.42 ns of its capture registers at ss in run 33 (own limit 0.5 ns).
+Each partition's clock pin is taken
+from as high up the tree as its own insertion delay (3.24 ns at the slow
+corner in partition run 32) asks for, so that the partition's registers are
 clocked with the top's; the tree's root is as high as a pin can go, so the
 partitions' registers still come later than the top's. A clock gate with at most 32 registers drives them directly and is fed
 like a leaf buffer, because the tree builder clocked such gates about 1.9 ns
@@ -617,7 +630,7 @@ gets a clock buffer of its own per cluster of at most eight, in up to four
 rounds, because a parameter register was clocked 0.95 ns early and broke the
 0.5 ns port skew limit; in the release build 206 such buffers brought the
 registers to -0.30 to +0.85 ns about the mean on placement estimates, and
-sign-off measured a port skew of 0.418 ns at the slow corner.
+sign-off measured a port skew of 0.412 ns at the slow corner (run 33).
 
 In the partition the tree builder clocks the gated state rings about 0.4 ns
 before the ungated registers. The segment select registers (``upper_segment``,
@@ -633,8 +646,10 @@ Cells and area per unit
 -----------------------
 
 The table counts standard cells by top-level instance, from the synthesized
-netlist and from the placed design of the release build (partition run 26 and
-top run 27, ``scripts/unit_area.tcl`` on ``1_synth.odb`` and ``3_place.odb``).
+netlist and from the placed design (partition run 26 and top run 27,
+``scripts/unit_area.tcl`` on ``1_synth.odb`` and ``3_place.odb``; the same
+script gave the same counts and areas on runs 30 and 31, whose synthesis and
+placement the release build repeats).
 Fill, tap and decap cells are left out. Cells without a unit's prefix (port,
 repair, clock and tie cells, and what synthesis flattened) are counted as the
 level's own. Flops count flip-flops and latches; scan replaces flops in the
@@ -703,3 +718,62 @@ level's own count grows by 6,478 cells: port buffers, the repair of slew,
 load and setup, and most of the 1,218 buffers that cut nets longer than
 400 um. The SRAM pin drivers count with their wrappers. Nothing was padded or
 cut to move these figures.
+
+Testbench and mutants
+---------------------
+
+The top-level testbench (``tb/rotor_engine_tb.sv``) compares every DAC word
+and every host reply bit-exactly with the model's vectors in
+``tests/cases/``. Sign-off runs it on the RTL and on the final netlist of each
+level with these runs:
+
+================  ==============================================================
+level             runs (``+test=``)
+================  ==============================================================
+``bar_group``     workload, reset_main, saturation, decay, vstep, angle63, factors
+``rotor_engine``  workload, config, reset_main, reset_host, reset_min (seed 7),
+                  packets, stop_load, angle63_reverse_ladder, overrun,
+                  saturation, decay, vstep
+================  ==============================================================
+
+``angle63_reverse_ladder`` runs ``angle63``, ``reverse`` and ``ladder`` in
+turn, each after a main reset, because sign-off takes at most twelve runs.
+``reverse`` is a negative-sequence volt-second step on a rotor held at its
+negative speed clamp, so both voltage axes go negative.
+
+Sign-off's mutant check, on the benches at ``32efa68`` and the release
+build's netlists, caught 28 of 30 mutants at the partition (16 of 20 in
+control logic) and 29 of 30 at the top (17 of 20). Each survivor was read
+against the specification:
+
+=====  ===============================================  =======================================
+level  survivor                                         why no test catches it
+=====  ===============================================  =======================================
+part.  factor word 15 (NU_0 entry), bit 1 stuck at 0    a real fault, but it adds at most 1 LSB
+                                                        of drive a step, and the flux sees only
+                                                        the air-gap current's bits 31 to 14. No
+                                                        case of up to 400 steps in the model
+                                                        grew it that far. It stays open.
+part.  ``drive_advance`` also in ABOVE rounds           equivalent: LINK rewrites all seven
+                                                        queue entries before DRIVE reads them
+part.  coupling count no longer capped at seven         equivalent at the top, which sends
+                                                        exactly seven coupling words a step
+part.  three ring rotate enables stuck on               equivalent: they add whole turns of a
+                                                        seven-word ring, so no word moves
+top    torque clamp sign                                equivalent: the difference of two 18 x
+                                                        18 products, shifted by 4, can never
+                                                        reach the clamp
+top    ``flux_last`` of ``u_bar_group3`` stuck at 1     equivalent at the top: the flux sum
+                                                        stage takes the sum after bar 6 anyway
+top    coupling count of ``u_bar_group0`` not reset     equivalent: the step start that sets
+                                                        busy clears it before it is read
+top    ``magnitude_alpha`` loaded a slot early          equivalent: the alpha flux is already
+                                                        final at the end of slot 5
+=====  ===============================================  =======================================
+
+The equivalence arguments were made by reading the RTL and tracing the
+mutated netlists. They are not proofs. The ``factors`` catch of factor word
+27, bit 9, rests on one crossing of the flux operand's lowest bit at step
+182, and the ``ladder`` catch of factor word 4, bit 3, on that case's exact
+factor values, so a change to either case must be checked again with the
+mutant run.

@@ -15,7 +15,7 @@ for level in ${PICTURE_LEVELS:-bar_group rotor_engine}; do
   echo "layout_pictures: $level at $database"
   variant=base
   if [ "$stage" = route ]; then
-    variant=$([ $level = bar_group ] && echo eco3 || echo eco2)
+    variant=eco3
   fi
   printf 'read_db %s\nwrite_def %s\n' build/$level/results/sky130hd/$level/$variant/$database.odb build/pictures/$level.def \
     > build/pictures/$level.tcl
