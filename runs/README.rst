@@ -376,6 +376,28 @@ threads, runs 8 to 17 eight; from run 18 on the repair rounds and the top use si
      - 0
      - n/a
      - `13_closing.rst <13_closing.rst>`_
+   * - 32
+     - bar_group
+     - b65e16b
+     - release build, GDS, sign-off
+     - +0.122
+     - 0.000
+     - +0.062
+     - 0
+     - 0
+     - 351,364
+     - `14_release.rst <14_release.rst>`_
+   * - 33
+     - rotor_engine
+     - b65e16b
+     - release build, GDS, sign-off
+     - +0.242
+     - 0.000
+     - +0.048
+     - 0
+     - 0
+     - 461,986
+     - `14_release.rst <14_release.rst>`_
 
 ``signoff.csv`` holds the main figures of partition run 24 (which run 26
 matched within 2%) and of top run 27. It is written by

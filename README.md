@@ -2,32 +2,33 @@
 
 The rotor engine is a deep-bar induction-machine rotor solver for a motor-emulation tester ASIC, in sky130 (sky130_fd_sc_hd cells and the kit's SRAMs) at 75 MHz. Every 150 cycles it advances one emulated machine by a 2.0 us model step: it converts the inverter's gate timestamps into volt-seconds, solves the stator with its transient inductance, solves the 28 rotor bars as ladders of four radial segments in four hardened `bar_group` partitions, sums their flux, updates torque, speed and angle, and sends a 64-bit word of phase currents, speed and torque to the DAC interface. A host loads tables, factors and parameters over an in-band packet link on its own clock.
 
-<img src="runs/rotor_engine_route.png" width="280" alt="Routed top level, run 27">
+<img src="runs/rotor_engine_route.png" width="280" alt="Routed top level, run 33">
 
 ## Release 1.0
 
-Release 1.0 is built from commit `6839660` by one `make signoff` from a fresh clone on 12 threads (runs 30 and 31, `runs/13_closing.rst`; the clone started at `8dbea21` and was pulled to `6839660` before the top's repair rounds, the only stages whose files changed). The RTL is that of `b65e16b`. The partition `bar_group` says SIGNOFF PASS (28 checks). The top `rotor_engine` passed 29 checks and failed `electrical` only on its stale pending row; `5d15f5b` empties the pending list, and `signoff run --only electrical` on the same databases judged that group again: PASS, 19 of 19 items (SIGNOFF PARTIAL, as `--only` gives). A full `signoff run` of the top with the empty list, and `signoff run --release`, have not been run yet, so the top is not yet recorded as signed off. Figures come from runs 30 and 31; own checks are marked (own).
+Release 1.0 is signed off. Its databases are built from commit `ce6c286` by one `make signoff` in a fresh clone on 12 threads (runs 32 and 33, `runs/14_release.rst`, 192 minutes): `bar_group` and `rotor_engine` each say SIGNOFF PASS, and every own script passes. The release commit is `46ee81a`. It differs from `ce6c286` by three bench cases and documents, none of them an input of the layout; at that commit `signoff run --release` says SIGNOFF PASS at both levels. The RTL is that of `b65e16b`. Figures come from runs 32 and 33 (commit `ce6c286`), which repeat runs 30 and 31 exactly; own checks are marked (own).
 
-| target | limit | measured | run, commit |
+| target | limit | measured | run |
 | --- | --- | --- | --- |
-| model step | at most 150 cycles | 134 cycles (`step_cycles`) | bench, `b65e16b` |
-| bench on RTL and on both final netlists | all pass | top 16 of 16, partition 9 of 9; gate-level simulation passes at both levels | 30, 31 |
-| partition setup / hold, func | no negative slack | ss +0.122 / +0.413, tt +4.951 / +0.144, ff +5.852 / +0.062 ns | 30, `6839660` |
-| partition setup / hold, shift | no negative slack | ss +8.352 / +0.413, tt +10.561 / +0.144, ff +11.473 / +0.062 ns | 30, `6839660` |
-| top setup / hold, func | no negative slack | ss +0.242 / +0.380, tt +3.836 / +0.125, ff +4.712 / +0.048 ns | 31, `6839660` |
-| top setup / hold, shift | no negative slack | ss +1.413 / +0.332, tt +7.546 / +0.112, ff +9.914 / +0.048 ns | 31, `6839660` |
-| flat timing, both modes, ss and ff (own) | no negative slack | setup +0.122 ns (func ss), hold +0.048 ns (ff); boundary hold +0.078 ns; SRAM inputs +0.192 ns hold at ff | 30, 31 |
-| slew, slow corner | 0.75 ns | no miss at either level | 30, 31 |
-| load | Liberty limits | no miss at either level | 30, 31 |
-| SRAM clock pins against capture registers (own) | 0.5 ns | all 12 within | 31 |
-| DRC, LVS, antennas | clean | clean at both levels; VDDA and VSSA on their own pins (`runs/lvs_analog_supplies.txt`) | 30, 31 |
-| outline goals | 662,700 and 7,317,820 um2 | 662,698 and 7,317,818 um2 | 30, 31 |
-| cells | | partition 26,691, top 43,244 | 30, 31 |
-| power at tt, workload | | partition 19.9 mW; top 171.4 mW with its macros | 30, 31 |
+| model step | at most 150 cycles | 134 cycles (`step_cycles`) | 32, 33 |
+| bench on RTL and on both final netlists | all pass | top 12 runs, partition 7 runs, all pass on RTL and in gate-level simulation (`46ee81a`) | 32, 33 |
+| partition setup / hold, func | no negative slack | ss +0.122 / +0.413, tt +4.951 / +0.144, ff +5.852 / +0.062 ns | 32 |
+| partition setup / hold, shift | no negative slack | ss +8.352 / +0.413, tt +10.561 / +0.144, ff +11.473 / +0.062 ns | 32 |
+| top setup / hold, func | no negative slack | ss +0.242 / +0.380, tt +3.836 / +0.125, ff +4.712 / +0.048 ns | 33 |
+| top setup / hold, shift | no negative slack | ss +1.413 / +0.332, tt +7.546 / +0.112, ff +9.914 / +0.048 ns | 33 |
+| flat timing, both modes, ss and ff (own) | no negative slack | setup +0.122 ns (func ss), hold +0.048 ns (ff); boundary hold +0.078 ns; SRAM inputs +0.192 ns hold at ff | 32, 33 |
+| slew, slow corner | 0.75 ns | no miss at either level | 32, 33 |
+| load | Liberty limits | no miss at either level | 32, 33 |
+| SRAM clock pins against capture registers (own) | 0.5 ns | all 12 within 0.416 ns | 33 |
+| DRC, LVS, antennas | clean | clean at both levels; VDDA and VSSA on their own pins (`runs/lvs_analog_supplies.txt`) | 32, 33 |
+| outline goals | 662,700 and 7,317,820 um2 | 662,698 and 7,317,818 um2 | 32, 33 |
+| cells, utilization | | partition 26,691 at 57.8%, top 43,244 at 66.6% | 32, 33 |
+| power at tt, workload | | partition 19.9 mW; top 171.4 mW with its macros | 32, 33 |
+| mutants caught | 85%, control 70% | partition 28 of 30, control 16 of 20; top 29 of 30, control 17 of 20 (`46ee81a`) | 32, 33 |
 
-Closed: specification, model, RTL of both levels, testbench, constraints, both levels routed to GDS with repair rounds, the partition's sign-off, every group of the top's sign-off, gate-level simulation, the scan chains, the hand-off views (`make handoff`), the integration notes, and every own script (chains, clock balance, flat timing, scan flush, four-state reset, layout and floorplan checks, analog supply LVS).
+Closed: specification, model, RTL of both levels, testbench, constraints, both levels to GDS with their repair rounds, sign-off at both levels, gate-level simulation, the scan chains, the hand-off views (`make handoff`), the integration notes, and every own script (chains, clock balance, flat timing, scan flush, four-state reset, layout and floorplan checks, analog supply LVS). The pending list is empty.
 
-Open: the top's full `signoff run` with the empty pending list and `signoff run --release` at both levels; the figures recorded in `runs/signoff.csv` are from runs 26 and 27. ORFS's own stages follow file dates; make's stamps cover the project's own rules.
+Open: nothing in the pending list. Eight mutants survive the benches; seven are argued equivalent without proof, and one, a stuck low bit of one factor word, is a real fault that no short case reaches (`doc/specification.rst`, Testbench and mutants). The SRAM timing at the slow and fast corners rests on the kit's typical-only model and is an estimate. `runs/signoff.csv` holds the figures of runs 24 and 27, which the release build matches within the record check's 2%. ORFS's own stages follow file dates; make's stamps cover the project's own rules.
 
 ## Tools
 
@@ -57,7 +58,7 @@ It takes about 14 minutes. It runs `signoff run --only lock,design,bench,coverag
 
 ## Building
 
-`build/` holds every result and is not committed. Every flow step runs on 12 threads. Times are from runs 26, 27, 30 and 31.
+`build/` holds every result and is not committed. Every flow step runs on 12 threads. Times are from runs 26, 27 and 30 to 33.
 
 | target | result | time |
 | --- | --- | --- |
