@@ -3,12 +3,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-# Every ORFS run uses a fixed thread count of 12, so that runs repeat exactly. The levels run
-# one after the other, which leaves three of the machine's 15 cores to other work.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=12
-BAR_GROUP = $(ORFS) DESIGN_CONFIG=flow/bar_group/config.mk WORK_HOME=build/bar_group
-ROTOR_ENGINE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=12 DESIGN_CONFIG=flow/rotor_engine/config.mk WORK_HOME=build/rotor_engine
-
 BAR_GROUP_RESULTS = build/bar_group/results/sky130hd/bar_group/base
 ROTOR_ENGINE_RESULTS = build/rotor_engine/results/sky130hd/rotor_engine/base
 
@@ -21,40 +15,82 @@ all: rotor_engine-place
 # Content stamps
 # A rule of this file that names $(call stamp,FILE) reruns when FILE's content changes, not its
 # date. A new stamp takes its source's date, so a fresh checkout does not redo work that make
-# finds current by date.
+# finds current by date. The recipe runs under make -n too (+), so that a dry run shows only
+# what a change of content would redo.
 STAMPS = build/stamps
 stamp = $(addprefix $(STAMPS)/,$(addsuffix .sha1,$(1)))
 
 $(STAMPS)/%.sha1: FORCE
-	@mkdir -p $(dir $@)
-	@if [ ! -f $@ ]; then sha1sum $* > $@ && touch -r $* $@; \
+	+@mkdir -p $(dir $@)
+	+@if [ ! -f $@ ]; then sha1sum $* > $@ && touch -r $* $@; \
 	 elif ! sha1sum $* | cmp -s - $@; then sha1sum $* > $@; fi
 
 .PHONY: FORCE
 FORCE:
 
+# Flow stages
+# Each ORFS stage of a level has a key (flow/lib/stage_key.py) that lists the settings of its stage
+# in the level's config.mk, the content of every file that they name or source, and the key of the
+# stage before. The synthesis key also holds ORFS, its platform and the thread count. A key is
+# rewritten only when its content changes, and a stage reruns when its key is newer than its
+# done-file, a copy of the key that it was last built with. A touched or freshly checked out
+# file therefore redoes nothing. The repair rounds after routing have keys of the same kind.
+FLOW_STAGES = synth floorplan place cts grt route final
+STAGE_KEY = python3 flow/lib/stage_key.py
+STAGE_STEPS_synth = do-yosys-canonicalize do-yosys do-1_synth
+STAGE_STEPS_floorplan = do-floorplan
+STAGE_STEPS_place = do-place
+STAGE_STEPS_cts = do-cts
+STAGE_STEPS_grt = do-5_1_grt
+STAGE_STEPS_route = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+STAGE_STEPS_final = do-finish do-gds
+
+STAGE_BEFORE_floorplan = synth
+STAGE_BEFORE_place = floorplan
+STAGE_BEFORE_cts = place
+STAGE_BEFORE_grt = cts
+STAGE_BEFORE_route = grt
+STAGE_BEFORE_final = route
+
+# One stage of a level: $(1) level, $(2) ORFS command, $(3) stage, $(4) stage before, $(5) inputs
+# that other rules build
+define flow_stage
+build/$(1)/stamps/$(3).key: FORCE $(if $(4),build/$(1)/stamps/$(4).key) | $(5)
+	+@$$(STAGE_KEY) $$@ --config flow/$(1)/config.mk --stage $(3) \
+	  $(if $(4),--after build/$(1)/stamps/$(4).key,--tree $$(FLOW_HOME)/Makefile $$(FLOW_HOME)/scripts $$(FLOW_HOME)/platforms/sky130hd --setting "NUM_CORES=$$(FLOW_THREADS)")
+
+build/$(1)/stamps/$(3).done: build/$(1)/stamps/$(3).key $(if $(4),build/$(1)/stamps/$(4).done)
+	@echo "stage: $(1) $(3)"
+	$(2) $$(STAGE_STEPS_$(3))
+	cp $$< $$@
+endef
+
+# Every ORFS run uses a fixed thread count of 12, so that runs repeat exactly. The levels run
+# one after the other, which leaves three of the machine's 15 cores to other work.
+FLOW_THREADS = 12
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_THREADS)
+BAR_GROUP = $(ORFS) DESIGN_CONFIG=flow/bar_group/config.mk WORK_HOME=build/bar_group
+ROTOR_ENGINE = $(ORFS) DESIGN_CONFIG=flow/rotor_engine/config.mk WORK_HOME=build/rotor_engine
+
+$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,bar_group,$$(BAR_GROUP),$(stage),$(STAGE_BEFORE_$(stage)))))
+
 # Partition
-bar_group-synth:
-	$(BAR_GROUP) synth
+bar_group-synth: build/bar_group/stamps/synth.done
 	cp $(BAR_GROUP_RESULTS)/1_2_yosys.v build/bar_group/synth.v
 
-bar_group-floorplan:
-	$(BAR_GROUP) floorplan
+bar_group-floorplan: build/bar_group/stamps/floorplan.done
 
-bar_group-global-place:
-	$(BAR_GROUP) 3_3_place_gp
+# CI stops after global placement, which has no stage of its own
+bar_group-global-place: build/bar_group/stamps/floorplan.done
+	$(BAR_GROUP) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-bar_group-place:
-	$(BAR_GROUP) place
+bar_group-place: build/bar_group/stamps/place.done
 
-bar_group-cts:
-	$(BAR_GROUP) cts
+bar_group-cts: build/bar_group/stamps/cts.done
 
-bar_group-route:
-	$(BAR_GROUP) route
+bar_group-route: build/bar_group/stamps/route.done
 
-bar_group-final:
-	$(BAR_GROUP) finish
+bar_group-final: build/bar_group/stamps/final.done
 
 # Post-route repair
 # Each round copies the routed database, its SDC and parasitics into a variant of its own,
@@ -63,54 +99,67 @@ bar_group-final:
 # placement, since run 24 left 5 slow-corner slew misses on nets that antenna repair loaded with
 # diodes after an unmargined repair. The second only sizes cells and swaps pins, because
 # buffering on the first round's routes stopped with RSZ-0074.
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=12
-BAR_GROUP_ECO = $(ECO_ORFS) DESIGN_CONFIG=flow/bar_group/config.mk WORK_HOME=build/bar_group
+BAR_GROUP_ECO = $(BAR_GROUP)
 BAR_GROUP_ECO1 = build/bar_group/results/sky130hd/bar_group/eco1
 BAR_GROUP_ECO2 = build/bar_group/results/sky130hd/bar_group/eco2
 BAR_GROUP_FINAL = build/bar_group/results/sky130hd/bar_group/eco3
 ECO_SOURCES = flow/lib/route_eco.tcl flow/bar_group/setup.tcl flow/bar_group/clock_eco.tcl
+BAR_GROUP_ECO1_ENV = ECO_SETUP_TCL=flow/bar_group/setup.tcl ECO_EDIT_TCL=flow/bar_group/clock_eco.tcl ECO_SETUP_MARGIN=0.4 \
+  ECO_DESIGN_ARGS="-slew_margin 30 -cap_margin 10"
+BAR_GROUP_ECO2_ENV = ECO_SETUP_TCL=flow/bar_group/setup.tcl ECO_SETUP_MARGIN=0.4 \
+  ECO_TIMING_ARGS="-skip_buffering -skip_gate_cloning -skip_buffer_removal"
+BAR_GROUP_ECO3_ENV = ECO_SETUP_TCL=flow/bar_group/setup.tcl ECO_CORNER_SPEF=1 ECO_SETUP_MARGIN=0.2 \
+  ECO_TIMING_ARGS="-skip_buffering -skip_gate_cloning -skip_buffer_removal"
+
+# Key of a repair round: $(1) level, $(2) round, $(3) stage before, $(4) scripts, $(5) settings
+define round_key
+build/$(1)/stamps/$(2).key: FORCE build/$(1)/stamps/$(3).key
+	+@$$(STAGE_KEY) $$@ --after build/$(1)/stamps/$(3).key --file $(4) --setting 'NUM_CORES=$$(FLOW_THREADS) $(5)'
+endef
+
+$(eval $(call round_key,bar_group,eco1,final,$(ECO_SOURCES),$(BAR_GROUP_ECO1_ENV)))
+$(eval $(call round_key,bar_group,eco2,eco1,$(ECO_SOURCES),$(BAR_GROUP_ECO2_ENV)))
+$(eval $(call round_key,bar_group,eco3,eco2,flow/lib/extract.tcl $(ECO_SOURCES),$(BAR_GROUP_ECO3_ENV)))
 
 .PHONY: bar_group-eco
-bar_group-eco: $(BAR_GROUP_FINAL)/6_final.gds
+bar_group-eco: build/bar_group/stamps/eco3.done
 
-$(BAR_GROUP_ECO1)/6_1_fill.odb: $(BAR_GROUP_RESULTS)/6_final.odb $(call stamp,$(ECO_SOURCES))
+build/bar_group/stamps/eco1.done: build/bar_group/stamps/eco1.key build/bar_group/stamps/final.done
+	@echo "stage: bar_group eco1"
+	rm -rf $(BAR_GROUP_ECO1)
 	mkdir -p $(BAR_GROUP_ECO1)
 	for kind in odb sdc spef; do cp $(BAR_GROUP_RESULTS)/6_final.$$kind $(BAR_GROUP_ECO1)/6_0_routed.$$kind || exit 1; done
-	ECO_SETUP_TCL=flow/bar_group/setup.tcl ECO_EDIT_TCL=flow/bar_group/clock_eco.tcl ECO_SETUP_MARGIN=0.4 \
-	  ECO_DESIGN_ARGS="-slew_margin 30 -cap_margin 10" \
-	  $(BAR_GROUP_ECO) FLOW_VARIANT=eco1 run RUN_SCRIPT=flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	test -f $@
-
-$(BAR_GROUP_ECO1)/6_final.gds: $(BAR_GROUP_ECO1)/6_1_fill.odb
+	$(BAR_GROUP_ECO1_ENV) $(BAR_GROUP_ECO) FLOW_VARIANT=eco1 run RUN_SCRIPT=flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(BAR_GROUP_ECO1)/6_1_fill.odb
 	$(BAR_GROUP_ECO) FLOW_VARIANT=eco1 do-6_report do-gds
+	cp $< $@
 
-$(BAR_GROUP_ECO2)/6_1_fill.odb: $(BAR_GROUP_ECO1)/6_final.gds $(call stamp,$(ECO_SOURCES))
+build/bar_group/stamps/eco2.done: build/bar_group/stamps/eco2.key build/bar_group/stamps/eco1.done
+	@echo "stage: bar_group eco2"
+	rm -rf $(BAR_GROUP_ECO2)
 	mkdir -p $(BAR_GROUP_ECO2)
 	for kind in odb spef; do cp $(BAR_GROUP_ECO1)/6_final.$$kind $(BAR_GROUP_ECO2)/6_0_routed.$$kind || exit 1; done
 	cp $(BAR_GROUP_ECO1)/6_1_fill.sdc $(BAR_GROUP_ECO2)/6_0_routed.sdc
-	ECO_SETUP_TCL=flow/bar_group/setup.tcl ECO_SETUP_MARGIN=0.4 ECO_TIMING_ARGS="-skip_buffering -skip_gate_cloning -skip_buffer_removal" \
-	  $(BAR_GROUP_ECO) FLOW_VARIANT=eco2 run RUN_SCRIPT=flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	test -f $@
-
-$(BAR_GROUP_ECO2)/6_final.gds: $(BAR_GROUP_ECO2)/6_1_fill.odb
+	$(BAR_GROUP_ECO2_ENV) $(BAR_GROUP_ECO) FLOW_VARIANT=eco2 run RUN_SCRIPT=flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(BAR_GROUP_ECO2)/6_1_fill.odb
 	$(BAR_GROUP_ECO) FLOW_VARIANT=eco2 do-6_report do-gds
+	cp $< $@
 
 # The third round times the second's result on the kit's own extraction at each corner, as the
 # top's rounds do, and only sizes cells. After the second round the flow's extraction read
 # +0.07 ns of setup where sign-off read -0.004 ns, on a multiplier path of g_row[1].u_second.
-$(BAR_GROUP_FINAL)/6_1_fill.odb: $(BAR_GROUP_ECO2)/6_final.gds $(call stamp,flow/lib/extract.tcl $(ECO_SOURCES))
+build/bar_group/stamps/eco3.done: build/bar_group/stamps/eco3.key build/bar_group/stamps/eco2.done
+	@echo "stage: bar_group eco3"
+	rm -rf $(BAR_GROUP_FINAL)
 	mkdir -p $(BAR_GROUP_FINAL)
 	cp $(BAR_GROUP_ECO2)/6_final.odb $(BAR_GROUP_FINAL)/6_0_routed.odb
 	cp $(BAR_GROUP_ECO2)/6_1_fill.sdc $(BAR_GROUP_FINAL)/6_0_routed.sdc
 	EXTRACT_ODB=$(BAR_GROUP_FINAL)/6_0_routed.odb EXTRACT_PREFIX=$(BAR_GROUP_FINAL)/6_0_routed \
-	  openroad -no_splash -exit -threads 12 flow/lib/extract.tcl
-	ECO_SETUP_TCL=flow/bar_group/setup.tcl ECO_CORNER_SPEF=1 ECO_SETUP_MARGIN=0.2 \
-	  ECO_TIMING_ARGS="-skip_buffering -skip_gate_cloning -skip_buffer_removal" \
-	  $(BAR_GROUP_ECO) FLOW_VARIANT=eco3 run RUN_SCRIPT=flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	test -f $@
-
-$(BAR_GROUP_FINAL)/6_final.gds: $(BAR_GROUP_FINAL)/6_1_fill.odb
+	  openroad -no_splash -exit -threads $(FLOW_THREADS) flow/lib/extract.tcl
+	$(BAR_GROUP_ECO3_ENV) $(BAR_GROUP_ECO) FLOW_VARIANT=eco3 run RUN_SCRIPT=flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(BAR_GROUP_FINAL)/6_1_fill.odb
 	$(BAR_GROUP_ECO) FLOW_VARIANT=eco3 do-6_report do-gds
+	cp $< $@
 
 # Restart from a stage, for example make bar_group-clean_place
 
@@ -118,53 +167,62 @@ $(BAR_GROUP_FINAL)/6_final.gds: $(BAR_GROUP_FINAL)/6_1_fill.odb
 # margins, since antenna diodes after the last repair loaded nets beyond the slew limit, and
 # the flow's own extraction read setup 0.19 ns better than sign-off's. It first buffers the
 # partition inputs whose met4 wires break the antenna ratio.
-ROTOR_ENGINE_ECO = $(ECO_ORFS) DESIGN_CONFIG=flow/rotor_engine/config.mk WORK_HOME=build/rotor_engine
+ROTOR_ENGINE_ECO = $(ROTOR_ENGINE)
 ROTOR_ENGINE_ECO1 = build/rotor_engine/results/sky130hd/rotor_engine/eco1
 ROTOR_ENGINE_ECO2 = build/rotor_engine/results/sky130hd/rotor_engine/eco2
 ROTOR_ENGINE_FINAL = build/rotor_engine/results/sky130hd/rotor_engine/eco3
+TOP_ECO_SOURCES = flow/lib/extract.tcl flow/lib/route_eco.tcl flow/lib/route_retry.tcl flow/rotor_engine/eco_setup.tcl \
+  flow/rotor_engine/setup.tcl
+ROTOR_ENGINE_ECO1_ENV = ECO_SETUP_TCL=flow/rotor_engine/eco_setup.tcl ECO_EDIT_TCL=flow/rotor_engine/antenna_eco.tcl \
+  ECO_CORNER_SPEF=1 ECO_SETUP_MARGIN=0.2 ECO_DESIGN_ARGS="-slew_margin 20 -cap_margin 10"
+ROTOR_ENGINE_ECO2_ENV = ECO_SETUP_TCL=flow/rotor_engine/eco_setup.tcl ECO_CORNER_SPEF=1 \
+  ECO_SETUP_MARGIN=0.2 ECO_DESIGN_ARGS="-slew_margin 20 -cap_margin 10"
+ROTOR_ENGINE_ECO3_ENV = ECO_SETUP_TCL=flow/rotor_engine/eco_setup.tcl ECO_EDIT_TCL=flow/rotor_engine/eco_edits.tcl \
+  ECO_CORNER_SPEF=1 ECO_ANTENNA_BUFFER_TCL=flow/rotor_engine/antenna_eco.tcl \
+  ECO_SETUP_MARGIN=0.2 ECO_DESIGN_ARGS="-slew_margin 20 -cap_margin 10"
+
+$(eval $(call round_key,rotor_engine,eco1,final,$(TOP_ECO_SOURCES) flow/rotor_engine/antenna_eco.tcl,$(ROTOR_ENGINE_ECO1_ENV)))
+$(eval $(call round_key,rotor_engine,eco2,eco1,$(TOP_ECO_SOURCES),$(ROTOR_ENGINE_ECO2_ENV)))
+$(eval $(call round_key,rotor_engine,eco3,eco2,$(TOP_ECO_SOURCES) flow/rotor_engine/eco_edits.tcl flow/rotor_engine/antenna_eco.tcl $(BAR_GROUP_FINAL)/6_final.gds,$(ROTOR_ENGINE_ECO3_ENV)))
 
 .PHONY: rotor_engine-eco
-rotor_engine-eco: $(ROTOR_ENGINE_FINAL)/6_final.gds
+rotor_engine-eco: build/rotor_engine/stamps/eco3.done
 
-$(ROTOR_ENGINE_ECO1)/6_1_fill.odb: $(ROTOR_ENGINE_RESULTS)/6_final.odb $(call stamp,flow/lib/extract.tcl flow/lib/route_eco.tcl flow/lib/route_retry.tcl flow/rotor_engine/eco_setup.tcl flow/rotor_engine/setup.tcl flow/rotor_engine/antenna_eco.tcl)
-	mkdir -p $(ROTOR_ENGINE_ECO1)
-	for kind in odb sdc spef; do cp $(ROTOR_ENGINE_RESULTS)/6_final.$$kind $(ROTOR_ENGINE_ECO1)/6_0_routed.$$kind || exit 1; done
-	EXTRACT_ODB=$(ROTOR_ENGINE_ECO1)/6_0_routed.odb EXTRACT_PREFIX=$(ROTOR_ENGINE_ECO1)/6_0_routed \
-	  openroad -no_splash -exit -threads 12 flow/lib/extract.tcl
-	rm -f $(ROTOR_ENGINE_ECO1)/6_0_eco_free_pins.txt
-	for attempt in 1 2 3 4 5; do \
-	  ECO_SETUP_TCL=flow/rotor_engine/eco_setup.tcl ECO_EDIT_TCL=flow/rotor_engine/antenna_eco.tcl ECO_CORNER_SPEF=1 \
-	    ECO_SETUP_MARGIN=0.2 ECO_DESIGN_ARGS="-slew_margin 20 -cap_margin 10" \
-	    $(ROTOR_ENGINE_ECO) FLOW_VARIANT=eco1 run RUN_SCRIPT=flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco && break; \
-	  test "$$(sort -u $(ROTOR_ENGINE_ECO1)/6_0_eco_free_pins.txt 2>/dev/null | wc -l)" -eq $$attempt || exit 1; \
-	done
-	test -f $@
-
-$(ROTOR_ENGINE_ECO1)/6_final.odb: $(ROTOR_ENGINE_ECO1)/6_1_fill.odb
-	$(ROTOR_ENGINE_ECO) FLOW_VARIANT=eco1 do-6_report
-
-# The second round extracts the first round's result, so that the buffers that the first added
-# are repaired on their own routed wires.
+# One repair round of the top: $(1) round, $(2) its folder, $(3) settings
 # A round that stops with DRT-1231 lists the pin without access points (flow/lib/route_retry.tcl)
 # and runs again from its start with the wires at the listed pins' instances destroyed, as long
 # as each attempt lists a new pin.
-$(ROTOR_ENGINE_ECO2)/6_1_fill.odb: $(ROTOR_ENGINE_ECO1)/6_final.odb $(call stamp,flow/lib/extract.tcl flow/lib/route_eco.tcl flow/lib/route_retry.tcl flow/rotor_engine/eco_setup.tcl flow/rotor_engine/setup.tcl)
+define top_round
+	EXTRACT_ODB=$(2)/6_0_routed.odb EXTRACT_PREFIX=$(2)/6_0_routed \
+	  openroad -no_splash -exit -threads $(FLOW_THREADS) flow/lib/extract.tcl
+	rm -f $(2)/6_0_eco_free_pins.txt
+	for attempt in 1 2 3 4 5; do \
+	  $(3) $(ROTOR_ENGINE_ECO) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco && break; \
+	  test "$$(sort -u $(2)/6_0_eco_free_pins.txt 2>/dev/null | wc -l)" -eq $$attempt || exit 1; \
+	done
+	test -f $(2)/6_1_fill.odb
+endef
+
+build/rotor_engine/stamps/eco1.done: build/rotor_engine/stamps/eco1.key build/rotor_engine/stamps/final.done
+	@echo "stage: rotor_engine eco1"
+	rm -rf $(ROTOR_ENGINE_ECO1)
+	mkdir -p $(ROTOR_ENGINE_ECO1)
+	for kind in odb sdc spef; do cp $(ROTOR_ENGINE_RESULTS)/6_final.$$kind $(ROTOR_ENGINE_ECO1)/6_0_routed.$$kind || exit 1; done
+	$(call top_round,eco1,$(ROTOR_ENGINE_ECO1),$(ROTOR_ENGINE_ECO1_ENV))
+	$(ROTOR_ENGINE_ECO) FLOW_VARIANT=eco1 do-6_report
+	cp $< $@
+
+# The second round extracts the first round's result, so that the buffers that the first added
+# are repaired on their own routed wires.
+build/rotor_engine/stamps/eco2.done: build/rotor_engine/stamps/eco2.key build/rotor_engine/stamps/eco1.done
+	@echo "stage: rotor_engine eco2"
+	rm -rf $(ROTOR_ENGINE_ECO2)
 	mkdir -p $(ROTOR_ENGINE_ECO2)
 	for kind in odb spef; do cp $(ROTOR_ENGINE_ECO1)/6_final.$$kind $(ROTOR_ENGINE_ECO2)/6_0_routed.$$kind || exit 1; done
 	cp $(ROTOR_ENGINE_ECO1)/6_1_fill.sdc $(ROTOR_ENGINE_ECO2)/6_0_routed.sdc
-	EXTRACT_ODB=$(ROTOR_ENGINE_ECO2)/6_0_routed.odb EXTRACT_PREFIX=$(ROTOR_ENGINE_ECO2)/6_0_routed \
-	  openroad -no_splash -exit -threads 12 flow/lib/extract.tcl
-	rm -f $(ROTOR_ENGINE_ECO2)/6_0_eco_free_pins.txt
-	for attempt in 1 2 3 4 5; do \
-	  ECO_SETUP_TCL=flow/rotor_engine/eco_setup.tcl ECO_CORNER_SPEF=1 \
-	    ECO_SETUP_MARGIN=0.2 ECO_DESIGN_ARGS="-slew_margin 20 -cap_margin 10" \
-	    $(ROTOR_ENGINE_ECO) FLOW_VARIANT=eco2 run RUN_SCRIPT=flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco && break; \
-	  test "$$(sort -u $(ROTOR_ENGINE_ECO2)/6_0_eco_free_pins.txt 2>/dev/null | wc -l)" -eq $$attempt || exit 1; \
-	done
-	test -f $@
-
-$(ROTOR_ENGINE_ECO2)/6_final.odb: $(ROTOR_ENGINE_ECO2)/6_1_fill.odb
+	$(call top_round,eco2,$(ROTOR_ENGINE_ECO2),$(ROTOR_ENGINE_ECO2_ENV))
 	$(ROTOR_ENGINE_ECO) FLOW_VARIANT=eco2 do-6_report
+	cp $< $@
 
 # The third round extracts the second's result and first makes the edits of
 # flow/rotor_engine/eco_edits.tcl: weak drivers sized up against the slew limit, delay cells on
@@ -172,26 +230,19 @@ $(ROTOR_ENGINE_ECO2)/6_final.odb: $(ROTOR_ENGINE_ECO2)/6_1_fill.odb
 # showed, and clock buffers in front of the SRAM clock pins that arrive early against their
 # capture registers. Setup and hold are then repaired as in the second round. A partition input
 # whose rerouted wire still breaks the antenna ratio after the diodes gets a buffer beside it.
-$(ROTOR_ENGINE_FINAL)/6_1_fill.odb: $(ROTOR_ENGINE_ECO2)/6_final.odb $(call stamp,flow/lib/extract.tcl flow/lib/route_eco.tcl flow/lib/route_retry.tcl flow/rotor_engine/eco_setup.tcl flow/rotor_engine/setup.tcl flow/rotor_engine/eco_edits.tcl flow/rotor_engine/antenna_eco.tcl)
+build/rotor_engine/stamps/eco3.done: build/rotor_engine/stamps/eco3.key build/rotor_engine/stamps/eco2.done
+	@echo "stage: rotor_engine eco3"
+	rm -rf $(ROTOR_ENGINE_FINAL)
 	mkdir -p $(ROTOR_ENGINE_FINAL)
 	for kind in odb spef; do cp $(ROTOR_ENGINE_ECO2)/6_final.$$kind $(ROTOR_ENGINE_FINAL)/6_0_routed.$$kind || exit 1; done
 	cp $(ROTOR_ENGINE_ECO2)/6_1_fill.sdc $(ROTOR_ENGINE_FINAL)/6_0_routed.sdc
-	EXTRACT_ODB=$(ROTOR_ENGINE_FINAL)/6_0_routed.odb EXTRACT_PREFIX=$(ROTOR_ENGINE_FINAL)/6_0_routed \
-	  openroad -no_splash -exit -threads 12 flow/lib/extract.tcl
-	rm -f $(ROTOR_ENGINE_FINAL)/6_0_eco_free_pins.txt
-	for attempt in 1 2 3 4 5; do \
-	  ECO_SETUP_TCL=flow/rotor_engine/eco_setup.tcl ECO_EDIT_TCL=flow/rotor_engine/eco_edits.tcl ECO_CORNER_SPEF=1 \
-	    ECO_ANTENNA_BUFFER_TCL=flow/rotor_engine/antenna_eco.tcl \
-	    ECO_SETUP_MARGIN=0.2 ECO_DESIGN_ARGS="-slew_margin 20 -cap_margin 10" \
-	    $(ROTOR_ENGINE_ECO) FLOW_VARIANT=eco3 run RUN_SCRIPT=flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco && break; \
-	  test "$$(sort -u $(ROTOR_ENGINE_FINAL)/6_0_eco_free_pins.txt 2>/dev/null | wc -l)" -eq $$attempt || exit 1; \
-	done
-	test -f $@
-
-$(ROTOR_ENGINE_FINAL)/6_final.gds: $(ROTOR_ENGINE_FINAL)/6_1_fill.odb $(BAR_GROUP_FINAL)/6_final.gds
+	$(call top_round,eco3,$(ROTOR_ENGINE_FINAL),$(ROTOR_ENGINE_ECO3_ENV))
 	$(ROTOR_ENGINE_ECO) FLOW_VARIANT=eco3 do-6_report do-gds
+	cp $< $@
+
 bar_group-clean_%:
 	$(BAR_GROUP) clean_$*
+	rm -f build/bar_group/stamps/$(subst finish,final,$*).done $(if $(filter route,$*),build/bar_group/stamps/grt.done)
 
 # Partition abstract for the top, one corner per session
 # OpenROAD's abstract carries no antenna area, so each input pin gets the gate area of the
@@ -200,7 +251,7 @@ bar_group-clean_%:
 # that the top's flow is not run again for a partition whose abstract stays the same.
 bar_group-abstract: build/bar_group/abstract/views.done
 
-build/bar_group/abstract/views.done: $(BAR_GROUP_FINAL)/6_final.gds $(call stamp,flow/lib/views.tcl)
+build/bar_group/abstract/views.done: build/bar_group/stamps/eco3.done $(call stamp,flow/lib/views.tcl)
 	rm -rf build/bar_group/abstract/new
 	mkdir -p build/bar_group/abstract/new
 	for corner in slow typical fast; do \
@@ -212,9 +263,6 @@ build/bar_group/abstract/views.done: $(BAR_GROUP_FINAL)/6_final.gds $(call stamp
 	  cmp -s $$view build/bar_group/abstract/$$(basename $$view) || cp $$view build/bar_group/abstract/; \
 	done
 	touch $@
-
-$(BAR_GROUP_RESULTS)/6_final.odb:
-	$(BAR_GROUP) finish
 
 # SRAM views for the flow
 # The kit's 0.04 ns limit on address and mask pins stops repair at the slow corner, so the flow
@@ -241,27 +289,25 @@ rotor_engine-netlist: sram-views
 	$(ROTOR_ENGINE) $(ROTOR_ENGINE_RESULTS)/1_2_yosys.v
 	cp $(ROTOR_ENGINE_RESULTS)/1_2_yosys.v build/rotor_engine/synth.v
 
-rotor_engine-synth: sram-views
-	$(ROTOR_ENGINE) synth
+# The stages read the SRAM views and the partition's abstract, which rules of this file build
+$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,rotor_engine,$$(ROTOR_ENGINE),$(stage),$(STAGE_BEFORE_$(stage)),sram-views bar_group-abstract)))
+
+rotor_engine-synth: build/rotor_engine/stamps/synth.done
 	cp $(ROTOR_ENGINE_RESULTS)/1_2_yosys.v build/rotor_engine/synth.v
 
-rotor_engine-floorplan: sram-views bar_group-abstract
-	$(ROTOR_ENGINE) floorplan
+rotor_engine-floorplan: build/rotor_engine/stamps/floorplan.done
 
-rotor_engine-place: sram-views bar_group-abstract
-	$(ROTOR_ENGINE) place
+rotor_engine-place: build/rotor_engine/stamps/place.done
 
-rotor_engine-cts: sram-views bar_group-abstract
-	$(ROTOR_ENGINE) cts
+rotor_engine-cts: build/rotor_engine/stamps/cts.done
 
-rotor_engine-route: sram-views bar_group-abstract
-	$(ROTOR_ENGINE) route
+rotor_engine-route: build/rotor_engine/stamps/route.done
 
-rotor_engine-final: sram-views bar_group-abstract
-	$(ROTOR_ENGINE) finish
+rotor_engine-final: build/rotor_engine/stamps/final.done
 
 rotor_engine-clean_%:
 	$(ROTOR_ENGINE) clean_$*
+	rm -f build/rotor_engine/stamps/$(subst finish,final,$*).done $(if $(filter route,$*),build/rotor_engine/stamps/grt.done)
 
 # Hand-off views of each level
 # GDS, LEF, Liberty at each corner, netlist, SPEF and the functional SDC of the routed level.
@@ -278,7 +324,7 @@ define handoff_views
 	NETLIST_ODB=$(2)/6_final.odb NETLIST_PREFIX=build/handoff/$(1)/$(1) \
 	  openroad -no_splash -exit -threads 2 flow/lib/netlists.tcl
 	EXTRACT_ODB=$(2)/6_final.odb EXTRACT_PREFIX=build/handoff/$(1)/$(1) EXTRACT_CORNERS="slow typical fast" \
-	  openroad -no_splash -exit -threads 12 flow/lib/extract.tcl
+	  openroad -no_splash -exit -threads $(FLOW_THREADS) flow/lib/extract.tcl
 	cat constraints/$(1)_func_case.sdc constraints/$(1)_func.sdc > build/handoff/$(1)/$(1)_func.sdc
 	cp constraints/$(1)_shift.sdc build/handoff/$(1)/$(1)_shift.sdc
 endef
@@ -292,7 +338,7 @@ build/handoff/bar_group/views.done: build/bar_group/abstract/views.done $(call s
 
 rotor_engine-handoff: build/handoff/rotor_engine/views.done
 
-build/handoff/rotor_engine/views.done: $(ROTOR_ENGINE_FINAL)/6_final.gds $(call stamp,flow/lib/views.tcl flow/lib/netlists.tcl flow/lib/extract.tcl)
+build/handoff/rotor_engine/views.done: build/rotor_engine/stamps/eco3.done $(call stamp,flow/lib/views.tcl flow/lib/netlists.tcl flow/lib/extract.tcl)
 	$(call handoff_views,rotor_engine,$(ROTOR_ENGINE_FINAL))
 	for corner in slow typical fast; do \
 	  VIEW_LEVEL=rotor_engine VIEW_CORNER=$$corner VIEW_RESULTS=$(ROTOR_ENGINE_FINAL) VIEW_DIR=build/handoff/rotor_engine \
@@ -300,9 +346,6 @@ build/handoff/rotor_engine/views.done: $(ROTOR_ENGINE_FINAL)/6_final.gds $(call 
 	    openroad -no_splash -exit -threads 2 flow/lib/views.tcl || exit 1; \
 	done
 	touch $@
-
-$(ROTOR_ENGINE_RESULTS)/6_final.odb: sram-views bar_group-abstract
-	$(ROTOR_ENGINE) finish
 
 # Floorplan and scan targets of the placed levels
 CHECK = openroad -no_splash -exit -threads 2 scripts/check_floorplan.tcl
@@ -348,10 +391,10 @@ signoff: bar_group-eco bar_group-abstract rotor_engine-eco handoff build/bar_gro
 	scripts/signoff_all.sh
 
 # Synthesized netlists that sign-off compares and simulates
-build/bar_group/synth.v: $(BAR_GROUP_FINAL)/6_final.gds
+build/bar_group/synth.v: build/bar_group/stamps/eco3.done
 	cp $(BAR_GROUP_RESULTS)/1_2_yosys.v $@
 
-build/rotor_engine/synth.v: $(ROTOR_ENGINE_FINAL)/6_final.gds
+build/rotor_engine/synth.v: build/rotor_engine/stamps/eco3.done
 	cp $(ROTOR_ENGINE_RESULTS)/1_2_yosys.v $@
 
 # Each own script must fail on its bad cases
