@@ -34,8 +34,8 @@ flow_checks() {
 
 # Run the model and view tests
 python_checks() {
-  echo "ci: model and view tests"
-  python3 -m pytest -q model/test_model.py tests/views/test_views.py
+  echo "ci: model, view and stage key tests"
+  python3 -m pytest -q model/test_model.py tests/views/test_views.py tests/flow/test_stage_keys.py
   echo "ci: unit benches"
   make unit
 }
