@@ -642,6 +642,127 @@ The host link's crossings are bounded by a maximum delay of one ``clk``
 period (13.333 ns) with ``-ignore_clock_latency`` and have no hold check.
 The asynchronous reset ports are bounded in the same way.
 
+Worst paths of the release build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tables below give the worst path of each check on the release build
+(partition run 32, top run 33), as ``scripts/worst_paths.sh`` reports it. The
+script times each level on its sign-off database and the flat design on both
+levels' netlists, with sign-off's parasitics, constraints, derates and checks,
+and it fails unless every worst slack equals sign-off's or the flat timing
+script's. Its excerpts are in ``runs/worst_paths_bar_group.txt``,
+``runs/worst_paths_rotor_engine.txt`` and ``runs/worst_paths_flat.txt``, with
+the clock arrivals at both ends, the three largest stages and the ten worst
+endpoints of each check. You can run it on a later build with
+``scripts/worst_paths.sh BUILD OUT``, which takes about 3.5 minutes on two
+threads.
+
+=================  =======  ====================================================
+check              slack    worst path (partition)
+=================  =======  ====================================================
+func setup, ss     +0.122   ``g_row[0].u_first`` ``factor_stage[5]`` to
+                            ``upper_partial[23]``
+func hold, ff      +0.062   ``u_drive_history`` ``previous[130]`` to
+                            ``u_coupling_buffer`` ``entry_word[1]`` (SCD)
+shift setup, ss    +8.352   ``rst_n`` to ``u_state_bank`` ``current[1774]``
+                            (recovery)
+shift hold, ff     +0.062   as func hold
+=================  =======  ====================================================
+
+The partition's setup is limited by logic depth. The path is the upper 18 x 9
+partial product of a multiply-add unit, 31 stages and 12.18 ns in one cycle.
+Its largest stages are two ``maj3`` cells of the carry-save tree (0.86 and
+0.78 ns) and the launch register's clock-to-output (0.84 ns). The capture
+register is clocked 0.39 ns before the launch register, and 0.21 ns of that
+comes back as reconvergence pessimism. More margin would come from a
+Booth-encoded or three-way split product, from stronger ``maj3`` cells in the
+tree, or from clocking both registers from the same clock branch (at most
+0.18 ns). The next nine endpoints are other partial-product and state-bank
+bits at +0.134 to +0.255 ns, so one fix alone moves the worst slack little.
+
+The partition's hold is limited by clock skew on a scan hop. The path is a
+direct wire from a register's Q to the next register's SCD, with 0.19 ns of
+clock-to-output and no logic, and the capture register is clocked 0.17 ns
+after the launch register. All ten worst endpoints are SCD pins within
+0.070 ns, in both modes. A delay cell on each such hop, or a chain order that
+keeps neighbours on one clock leaf, would give more margin. Shift setup has
+8.35 ns to spare. Its path is the reset fan-out (a 1.19 ns hold delay cell on
+``rst_n`` and eight buffers), bounded by the 13.333 ns maximum delay.
+
+=================  =======  ====================================================
+check              slack    worst path (top)
+=================  =======  ====================================================
+func setup, ss     +0.242   ``u_stator_model`` ``stator_flux_beta[1]`` to
+                            ``magnitude_beta[3]``
+func hold, ff      +0.048   ``u_config_parser`` ``param_rs_h[17]`` to
+                            ``shadow_word[0].stored[17]``
+shift setup, ss    +1.413   ``u_host_link/u_inbound`` ``storage[1][2]``
+                            (``host_clk``) to ``u_config_parser``
+                            ``address_error`` (``clk``)
+shift hold, ff     +0.048   as func hold
+=================  =======  ====================================================
+
+The top's setup is limited by logic depth in the flux magnitude. The
+magnitude treats -2^31 as a special case, and that test needs bits 30 to 0 of
+the flux to be zero. Synthesis built the test as one serial chain of eight
+``or3`` and ``or4`` cells (0.79 to 1.38 ns each) with two ``nor4`` and
+``nand2`` pairs between them, 9.8 ns in all, and its result selects the
+register's bits through one buffer. The ten worst endpoints are therefore all
+bits of ``magnitude_beta`` (+0.242 to +0.324 ns). The capture register is also
+clocked 0.75 ns before the launch register, with 0.33 ns given back as
+reconvergence pessimism. A balanced tree of three levels for the zero test, or
+a flux register that saturates one count short of -2^31 so that the special
+case can go, would remove most of that chain (an estimate from the stage
+delays, not timed). Note that the register loads once per step, but a
+two-cycle exception would need a proof that the flux is stable a cycle ahead,
+which has not been made.
+
+The top's hold is limited by clock skew. The path has 0.35 ns of
+clock-to-output and one ``a21o`` cell, and the capture register is clocked
+0.33 ns after the launch register. Nine of the ten worst endpoints are bits of
+the parser's shadow words. Clocking the parameter and shadow registers from
+one branch, or a delay cell on their short paths, would give more margin.
+
+Shift setup is limited by the host link's crossing into ``clk``, which both
+modes bound with a 13.333 ns maximum delay. The path leaves the inbound FIFO's
+storage through its read multiplexers (``mux4`` and ``mux2``, 1.83 ns) and
+goes straight into the parser's address check, whose carry chain holds four
+``maj3`` cells, 25 stages and 11.27 ns in all. In functional mode the
+same check ends the ``clk`` path from the FIFO's read pointer, with +0.961 ns.
+Registering the FIFO's read word before the parser decodes it would shorten
+both, at one cycle of parser latency.
+
+=====================  =======  ================================================
+check (flat)           slack    worst path
+=====================  =======  ================================================
+func setup, ss         +0.122   the partition's multiply-add path, in each of
+                                the four partitions
+same, across the       +0.890   ``u_bar_group1/u_flux_accumulator``
+partition boundary              ``flux_data[32]`` to ``u_flux_sum1``
+                                ``sum_alpha[19]``
+=====================  =======  ================================================
+
+Flat timing finds the partition's own worst path, with the same slack in all
+four partitions. The top's tree adds 3.58 ns at the launch register and
+3.24 ns at the capture register, and the difference comes back as
+reconvergence pessimism (0.554 ns against 0.214 ns in the partition alone).
+
+The worst path across the boundary is limited by clock skew between the
+partitions and the top. The partition's flux register
+is clocked at 6.554 ns and the top's flux sum register at 4.484 ns, so
+2.07 ns of the period are lost before reconvergence pessimism gives 0.18 ns
+back. The data path (9.20 ns) is the register's clock-to-output (0.98 ns), a
+0.65 ns delay buffer (``clkdlybuf4s15_1``) on the partition's ``flux_data``
+output, the 34-bit sum (its two largest stages are ``maj3`` carries of 1.04
+and 1.05 ns) and two buffers (0.84 ns) to the sum register. All ten worst
+boundary endpoints are flux sum bits of ``u_flux_sum1``. The partitions' clock
+pins already hang from the root of the top's tree, so more margin would come
+from clocking the flux sum registers later, as far as the paths that leave
+them allow, or from a sum register placed beside its adder. Of the other
+classes that the flat timing script measures at the same corner, the
+gate-capture interface has +0.553 ns, less than the boundary, and the SRAM
+half-cycle reads have +2.877 ns (run 33).
+
 Cells and area per unit
 -----------------------
 
