@@ -59,6 +59,11 @@ if [ "${1:-}" = "--cases" ]; then
   expect_failure bad_figure bar_group:func:ss_100C_1v60 \
     "^FAIL bar_group func ss_100C_1v60: worst setup slack 0.122 ns differs from 0.500 ns"
 
+  # A path report with a line that the reader does not know
+  link_inputs "$cases/bad_report/build"
+  WORST_PATH_REPORT=$PWD/tests/cases/worst_paths_bad_report.rpt expect_failure bad_report bar_group:func:ss_100C_1v60 \
+    "^FAIL bar_group func ss_100C_1v60: 1 lines of the path report are not understood, first '\\[WARNING STA-1010\\]"
+
   if [ "$failed" -ne 0 ]; then
     echo "worst_paths cases: FAIL"
     exit 1

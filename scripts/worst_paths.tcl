@@ -181,11 +181,18 @@ proc excerpt {channel title expected name query} {
     fail "worst $name $::check slack [ns $worst] ns differs from $expected ns in $::reference"
   }
 
-  # Report the worst path of the worst group
-  set report [captured {
-    report_checks -path_delay $::side -path_group [list $worst_group] -group_path_count 1 {*}$query \
-      -format full_clock -fields {input_pin} -digits 3 -no_line_splits
-  }]
+  # Report the worst path of the worst group, or read a given report of the whole design's
+  set given [setting WORST_PATH_REPORT]
+  if {$given ne "" && $name eq "whole"} {
+    set file [open $given]
+    set report [read $file]
+    close $file
+  } else {
+    set report [captured {
+      report_checks -path_delay $::side -path_group [list $worst_group] -group_path_count 1 {*}$query \
+        -format full_clock -fields {input_pin} -digits 3 -no_line_splits
+    }]
+  }
   set file [open $::out/path_$name.rpt w]
   puts $file $report
   close $file
