@@ -397,9 +397,16 @@ build/bar_group/synth.v: build/bar_group/stamps/eco3.done
 build/rotor_engine/synth.v: build/rotor_engine/stamps/eco3.done
 	cp $(ROTOR_ENGINE_RESULTS)/1_2_yosys.v $@
 
+# Worst paths of both levels and the flat design, as excerpts for runs/
+.PHONY: worst-paths
+worst-paths:
+	WORST_PATHS_RUN="$(RUN)" scripts/worst_paths.sh build build/worst_paths
+	cp build/worst_paths/worst_paths_*.txt runs/
+
 # Each own script must fail on its bad cases
 signoff-cases:
 	scripts/signoff_checks_cases.sh
+	scripts/worst_paths.sh --cases
 	scripts/flat_timing_cases.sh
 	scripts/scan_checks_cases.sh
 	CHECK_CASE=tests/cases/clock_bad_gate_capture.tcl CHECK_CORNER=slow CHECK_ODB=$(ROTOR_ENGINE_RESULTS)/4_cts.odb \
