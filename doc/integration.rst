@@ -183,3 +183,137 @@ clock-to-output and setup time (8.7 ns), its outline and its pin list. Its
 hold times, the other corners' arcs, its transitions, capacitances and pin
 places, and the 3 mA that the power analysis counts on its digital supply are
 this project's assumptions, which the macro's owner must confirm.
+
+SRAM access-time budget
+-----------------------
+
+The kit's views of ``sky130_sram_2kbyte_1rw1r_32x512_8`` and
+``sky130_sram_1kbyte_1rw1r_32x256_8`` are typical only, at 1.8 V and 25 C.
+Sign-off times the SRAMs at ss and ff with these views and a 10% derate (1.10
+late and 0.90 early on delays, 1.10 on setup and hold times). The kit's
+multi-corner view of its 32x256 OpenRAM macro (``sram_1rw1r_32_256_8_sky130``)
+moves by exactly 10% between its SS, TT and FF corners at 1.8 V and 25 C, so
+the derate covers process but not the 1.60 V and 100 C of the slow corner. The
+limits below, which every SRAM port must meet at the corners, come from an
+analysis on the release databases of runs 32 and 33 (run record SRAM
+access-time budget). All of its figures are estimates, because no SRAM view at
+1.60 V 100 C or 1.95 V -40 C exists.
+
+``scripts/sram_budget.sh`` measures how the standard cells' delays scale
+between corners and times the whole block flat with the SRAM arcs scaled the
+same way. It then finds, for every SRAM pin, the arc value at which the
+worst path through that pin has no slack left. It takes about 3.5 minutes on
+two threads and needs the sign-off netlists and SPEF of both levels.
+
+Corner ratios
+~~~~~~~~~~~~~
+
+The ratios come from the sky130_fd_sc_hd Liberty tables, interpolated at
+0.1 ns input slew and at 10 fF and 50 fF, on the cells that make up an SRAM's
+decoders, drivers and latches: inv and buf at drives 1, 2, 4 and 8, nand2 and
+nor2 at drives 1 and 4, and dfxtp_1 and dfxtp_4 from clock to Q.
+
+=========  ====  ==================  ==================
+cells      arcs  ss / tt             ff / tt
+=========  ====  ==================  ==================
+inv        16    1.32 to 1.87        0.41 to 0.82
+buf        16    1.58 to 1.77        0.66 to 0.74
+nand2      16    1.34 to 2.19        0.57 to 0.82
+nor2       16    1.48 to 1.77        0.52 to 0.79
+dfxtp      8     1.80 to 1.98        0.64 to 0.69
+all        72    mean 1.66           mean 0.70
+=========  ====  ==================  ==================
+
+The budget uses the extremes, 2.19 at ss and 0.41 at ff. The slow extreme is
+a nand2 falling into a heavy load, which is the shape of a decoder stage or a
+bitline pulled down through a stack, so the mean would understate exactly the
+paths that set an SRAM's access time. The fast extreme gives the shortest
+clock to output and, because the views' hold time is negative, the largest
+hold time. At ss the SRAM delays are scaled by 2.19 with the 5% on-chip
+variation of the other cells on top, and their setup and hold times by 2.19.
+At ff the delays carry 0.41 with the same 5% on either side, and the checks
+0.41.
+
+Budget per port
+~~~~~~~~~~~~~~~
+
+Every figure is given as the SRAM's view would state it, before on-chip
+variation. Typical is the view's own value at the pin's load, scaled is
+typical times the ratio, and the limit is the value at which the port's
+worst path just meets timing. Read data is captured on the rising edge after
+the falling edge that launches it, so a read has half a period. Inputs
+include address, chip select and, on port 0, write enable and write data.
+``wmask0`` is tied high in every wrapper and has no path.
+
+=====================  ====  =====================  =======================  =====================
+instance               port  clock to output, ss    input setup, ss          input hold, ff
+                             typical / scaled /     typical / scaled /       typical / scaled /
+                             limit                  limit (binding pins)     limit (binding pins)
+=====================  ====  =====================  =======================  =====================
+``u_coupling_ram0``    0     0.415 / 0.909 / 3.175  0.103 / 0.226 / 10.506   -0.056 / -0.023 / 0.265
+                                                    (addr0)                  (din0)
+``u_coupling_ram0``    1     0.391 / 0.857 / 4.297  0.103 / 0.226 / 10.687   -0.056 / -0.023 / 0.183
+                                                    (addr1)                  (addr1)
+``u_coupling_ram1``    0     0.395 / 0.864 / 4.694  0.103 / 0.226 / 10.334   -0.056 / -0.023 / 0.196
+                                                    (addr0)                  (csb0)
+``u_coupling_ram1``    1     0.391 / 0.857 / 3.918  0.103 / 0.226 / 10.793   -0.056 / -0.023 / 0.197
+                                                    (addr1)                  (addr1)
+``u_coupling_ram2``    0     0.441 / 0.966 / 4.693  0.103 / 0.226 / 10.335   -0.056 / -0.023 / 0.131
+                                                    (addr0)                  (addr0)
+``u_coupling_ram2``    1     0.431 / 0.944 / 4.223  0.103 / 0.226 / 10.250   -0.056 / -0.023 / 0.157
+                                                    (addr1)                  (addr1)
+``u_coupling_ram3``    0     0.418 / 0.916 / 3.707  0.103 / 0.226 / 10.302   -0.056 / -0.023 / 0.445
+                                                    (web0)                   (addr0)
+``u_coupling_ram3``    1     0.396 / 0.867 / 4.442  0.103 / 0.226 / 10.832   -0.056 / -0.023 / 0.250
+                                                    (addr1)                  (csb1)
+``u_saturation_ram``   0     0.349 / 0.764 / 3.413  0.103 / 0.226 / 10.590   -0.056 / -0.023 / 0.156
+                                                    (web0)                   (addr0)
+``u_saturation_ram``   1     0.350 / 0.767 / 5.260  0.103 / 0.226 / 9.280    -0.056 / -0.023 / 0.301
+                                                    (addr1)                  (csb1)
+``u_slotting_ram``     0     0.362 / 0.793 / 3.527  0.103 / 0.226 / 10.894   -0.056 / -0.023 / 0.156
+                                                    (addr0)                  (addr0)
+``u_slotting_ram``     1     0.353 / 0.774 / 5.245  0.103 / 0.226 / 10.283   -0.056 / -0.023 / 0.236
+                                                    (addr1)                  (addr1)
+=====================  ====  =====================  =======================  =====================
+
+All figures are in ns. The limits rest on the layout and the standard cells
+only, so they hold whatever ratio you assume. Read data at ff has no useful
+lower limit: a clock to output of about -6.9 ns would still meet hold,
+because the capture edge comes half a period after the launch.
+
+If your memory model gives other figures, compare them with the limits. The
+SRAMs must give, at ss, 1.60 V and 100 C, a clock to output of at most
+3.17 ns on every port and a setup time of at most 9.28 ns, and at ff, 1.95 V
+and -40 C, a hold time of at most 0.131 ns on every input. These are the
+smallest limits of the table, which gives each port's own limit.
+
+Risk
+~~~~
+
+No path fails with the scaled figures. The tightest margins are the
+read-back port of ``u_coupling_ram0`` (limit 3.175 ns against 0.909 ns
+scaled, 2.27 ns of margin) and the hold of ``addr0`` on ``u_coupling_ram2``
+at ff (0.131 ns against -0.023 ns, 0.154 ns of margin). The read-back margin
+is small because the port's capture register is placed about 630 um from the
+macro and the path runs through 11 repeaters (2.75 ns at ss). The engine's
+port 1 reads keep at least 3.06 ns of margin.
+
+The larger risk is the macros themselves. The kit's 32x256 multi-corner view
+gives 5.92 to 7.83 ns from clock to output at TT, 1.8 V and 100 C, thirteen
+times its 25 C figure, which is far outside every ratio that the standard
+cells show. If the block's SRAMs behave like that at 100 C, every read port
+misses its limit, by 0.66 ns (``u_saturation_ram`` port 1) to 2.74 ns
+(``u_coupling_ram0`` port 0) against that view's smallest figure, before the
+drop to 1.60 V is counted. The logic-cell ratio
+also says nothing about bitline and sense-amplifier timing. The memory's
+owner must therefore confirm the clock to output at the slow corner against
+the limits above.
+
+Note that sign-off's early check derate of 1.10 makes the views' negative
+hold time more negative (-0.062 ns instead of -0.056 ns), which relaxes the
+SRAM hold checks at ff by 6 ps. The fast ratio tightens them instead, to
+-0.023 ns, and they still meet with 0.154 ns.
+
+The analysis leaves out the SRAM output transitions (they stay at the view's
+2 to 16 ps), shift mode, and the SRAM minimum period and pulse width, which
+scaled by 2.19 come to 4.28 and 2.14 ns against 13.333 and 6.667 ns.
