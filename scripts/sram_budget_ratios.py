@@ -2,6 +2,7 @@
 # Standard-cell delay ratios between corners
 
 import argparse
+import math
 import os
 import re
 import statistics
@@ -279,8 +280,8 @@ def main():
           f"ff / tt mean {summary['fast_mean']:.3f}, smallest {summary['fast_worst']:.3f}")
 
     # Take the largest slow and the smallest fast ratio, rounded outwards
-    slow_ratio = -(-round(summary["slow_worst"] * 1000) // 10) / 100
-    fast_ratio = (round(summary["fast_worst"] * 1000) // 10) / 100
+    slow_ratio = math.ceil(summary["slow_worst"] * 100) / 100
+    fast_ratio = math.floor(summary["fast_worst"] * 100) / 100
     print(f"slow ratio {slow_ratio:.2f}, fast ratio {fast_ratio:.2f}", flush=True)
 
     # Compare with the kit's multi-corner OpenRAM view
