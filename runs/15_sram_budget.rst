@@ -75,10 +75,11 @@ depend on the ratio. The bad case with a ratio of 8.00 gave the same 3.175 ns
 for ``dout0`` of ``u_coupling_ram0``, there with a slack of -0.155 ns.
 
 The worst read is the read-back of ``u_coupling_ram0``. Its capture register
-is placed about 630 um south and 330 um east of the ``dout0[2]`` pin, and the
-path spends 2.75 ns in 11 repeaters after the SRAM (``u_coupling_ram0_read.rpt``
-at ss). The specification's Memories section places these registers within
-50 um of the ``dout`` pins, which this one is not:
+is placed about 630 um south and 330 um east of the ``dout0[2]`` pin (by the
+final DEF), and the path spends 2.75 ns in 11 repeaters after the SRAM
+(``u_coupling_ram0_read.rpt`` at ss). The specification's Memories section
+places these registers within 50 um of the ``dout`` pins, which this one is
+not:
 
 ::
 
