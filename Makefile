@@ -325,8 +325,8 @@ define handoff_views
 	  openroad -no_splash -exit -threads 2 flow/lib/netlists.tcl
 	EXTRACT_ODB=$(2)/6_final.odb EXTRACT_PREFIX=build/handoff/$(1)/$(1) EXTRACT_CORNERS="slow typical fast" \
 	  openroad -no_splash -exit -threads $(FLOW_THREADS) flow/lib/extract.tcl
-	cat constraints/$(1)_func_case.sdc constraints/$(1)_func.sdc > build/handoff/$(1)/$(1)_func.sdc
-	cp constraints/$(1)_shift.sdc build/handoff/$(1)/$(1)_shift.sdc
+	cat constraints/$(1)_func_case.sdc constraints/$(1)_func.sdc $(wildcard constraints/$(1)_sram_hold.sdc) > build/handoff/$(1)/$(1)_func.sdc
+	cat constraints/$(1)_shift.sdc $(wildcard constraints/$(1)_sram_hold.sdc) > build/handoff/$(1)/$(1)_shift.sdc
 endef
 
 bar_group-handoff: build/handoff/bar_group/views.done

@@ -52,8 +52,8 @@ set corner [setting FLAT_CORNER]
 set out [file normalize [setting FLAT_OUT build/flat_timing/$mode/$corner]]
 file mkdir $out
 set sdc_by_mode {
-  func {constraints/rotor_engine_func_case.sdc constraints/rotor_engine_func.sdc}
-  shift {constraints/rotor_engine_shift.sdc}
+  func {constraints/rotor_engine_func_case.sdc constraints/rotor_engine_func.sdc constraints/rotor_engine_sram_hold.sdc}
+  shift {constraints/rotor_engine_shift.sdc constraints/rotor_engine_sram_hold.sdc}
 }
 if {![dict exists $sdc_by_mode $mode]} {
   fail "FLAT_MODE must be func or shift, not '$mode'"

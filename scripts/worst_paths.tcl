@@ -80,6 +80,9 @@ if {$design eq "rotor_engine"} {
 }
 set sdc_files [expr {$mode eq "func" ? [list constraints/${design}_func_case.sdc] : {}}]
 lappend sdc_files constraints/${design}_$mode.sdc
+if {$design eq "rotor_engine"} {
+  lappend sdc_files constraints/rotor_engine_sram_hold.sdc
+}
 set top_dir $build/signoff/rotor_engine
 set partition_dir $build/signoff/bar_group
 set top_spef $top_dir/parasitics/$corner.spef

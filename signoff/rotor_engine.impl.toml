@@ -2,14 +2,14 @@
 
 # Modes
 # Functional sign-off holds the test controls at zero. The flow reads rotor_engine_func.sdc alone,
-# so that hold repair also sees the shift paths.
+# so that hold repair also sees the shift paths. Both modes end with the corrected SRAM hold derate.
 [[mode]]
 name = "func"
-sdc = ["constraints/rotor_engine_func_case.sdc", "constraints/rotor_engine_func.sdc"]
+sdc = ["constraints/rotor_engine_func_case.sdc", "constraints/rotor_engine_func.sdc", "constraints/rotor_engine_sram_hold.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/rotor_engine_shift.sdc"]
+sdc = ["constraints/rotor_engine_shift.sdc", "constraints/rotor_engine_sram_hold.sdc"]
 
 # Flow results
 [files]
