@@ -403,8 +403,14 @@ worst-paths:
 	WORST_PATHS_RUN="$(RUN)" scripts/worst_paths.sh build build/worst_paths
 	cp build/worst_paths/worst_paths_*.txt runs/
 
+# SRAM access-time budget on the sign-off databases, an analysis beside sign-off
+.PHONY: sram-budget
+sram-budget:
+	scripts/sram_budget.sh build/sram_budget
+
 # Each own script must fail on its bad cases
 signoff-cases:
+	scripts/sram_budget_cases.sh build/sram_budget/cases
 	scripts/signoff_checks_cases.sh
 	scripts/worst_paths.sh --cases
 	scripts/flat_timing_cases.sh
