@@ -437,9 +437,12 @@ instance               macro                               contents            r
 Port 0 (read-write) serves the parser, for loads while idle and for
 read-back at any time. Port 1 (read-only) serves the engine. The macros give
 read data after the falling edge of the clock, so each read port is captured
-by rising-edge registers inside its wrapper, and the wrapper is placed so that
-those registers sit within 50 um of the ``dout`` pins. That capture has half a
-period. The SRAM Liberty is typical only, so SRAM timing is an estimate and
+by rising-edge registers inside its wrapper. That capture has half a period.
+The placer puts those registers with the logic that reads them, not beside
+the macro: on the release build the farthest capture register of a read port
+lies 102 um to 974 um from its ``dout`` pin, measured along both axes
+(``scripts/check_layout.tcl``, runs 32 and 33), and the read paths still keep
+2.877 ns of their half period at ss. The SRAM Liberty is typical only, so SRAM timing is an estimate and
 carries a 10% derate.
 
 Clocks and modes
@@ -592,7 +595,9 @@ need hold buffers, which cost part of that setup margin.
 
 The SRAMs give read data after the falling edge, so a read port's capture has
 half a period, 6.67 ns, less the macro's access time. The capture registers
-sit in the wrappers, within 50 um of the ``dout`` pins. Every address and
+belong to the wrappers but are placed with the logic that reads them, up to
+974 um from the ``dout`` pins, and the longest read-back path spends 2.75 ns
+in repeaters. Every address and
 write-mask pin is driven by a buffer placed just outside the macro's edge, so
 the last wire is short.
 

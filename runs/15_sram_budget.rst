@@ -78,8 +78,9 @@ The worst read is the read-back of ``u_coupling_ram0``. Its capture register
 is placed about 630 um south and 330 um east of the ``dout0[2]`` pin (by the
 final DEF), and the path spends 2.75 ns in 11 repeaters after the SRAM
 (``u_coupling_ram0_read.rpt`` at ss). The specification's Memories section
-places these registers within 50 um of the ``dout`` pins, which this one is
-not:
+had placed these registers within 50 um of the ``dout`` pins. It now gives
+the distances that ``scripts/check_layout.tcl`` reports on this build, 102 um
+to 974 um for the farthest register of each read port:
 
 ::
 

@@ -328,6 +328,61 @@ if {[llength $far]} {
 }
 judge sram_drivers [expr {[llength $srams] == 6 && [llength $far] == 0}] $detail
 
+# Read capture registers of the SRAMs, reported and not judged
+# Read data is followed through buffers to the registers that capture it, and each port gives the
+# farthest register, measured from the dout pin along both axes.
+proc capture_registers {iterm} {
+  set registers {}
+  set frontier [list [$iterm getNet]]
+  for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach sink [$net getITerms] {
+        if {![$sink isInputSignal]} {
+          continue
+        }
+        set cell [[[$sink getInst] getMaster] getName]
+        if {[regexp {^sky130_fd_sc_hd__s?e?df} $cell]} {
+          lappend registers $sink
+        } elseif {[regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal)} $cell]} {
+          foreach output [[$sink getInst] getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $registers
+}
+
+foreach inst $srams {
+  foreach port {0 1} {
+    set worst 0.0
+    set pins 0
+    set captured 0
+    foreach iterm [$inst getITerms] {
+      if {![string match "dout$port\\\[*" [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      incr pins
+      lassign [$iterm getAvgXY] found x1 y1
+      foreach register [capture_registers $iterm] {
+        incr captured
+        lassign [$register getAvgXY] found x2 y2
+        set worst [expr {max($worst, [microns [expr {abs($x1 - $x2) + abs($y1 - $y2)}]])}]
+      }
+    }
+    puts [format "Read capture of %s port %d: %d of %d pins reach a register, farthest %.1f um" \
+      [$inst getName] $port $captured $pins $worst]
+  }
+}
+
 # Verdict
 if {$failures > 0} {
   puts "LAYOUT CHECK FAIL: $failures targets missed"
