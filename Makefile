@@ -325,18 +325,29 @@ define handoff_views
 	  openroad -no_splash -exit -threads 2 flow/lib/netlists.tcl
 	EXTRACT_ODB=$(2)/6_final.odb EXTRACT_PREFIX=build/handoff/$(1)/$(1) EXTRACT_CORNERS="slow typical fast" \
 	  openroad -no_splash -exit -threads $(FLOW_THREADS) flow/lib/extract.tcl
-	cat constraints/$(1)_func_case.sdc constraints/$(1)_func.sdc $(wildcard constraints/$(1)_sram_hold.sdc) > build/handoff/$(1)/$(1)_func.sdc
-	cat constraints/$(1)_shift.sdc $(wildcard constraints/$(1)_sram_hold.sdc) > build/handoff/$(1)/$(1)_shift.sdc
 endef
 
-bar_group-handoff: build/handoff/bar_group/views.done
+# Constraints of each mode, as sign-off reads them
+HANDOFF_SDC_func = $(1)_func_case $(1)_func $(if $(filter rotor_engine,$(1)),rotor_engine_sram_hold)
+HANDOFF_SDC_shift = $(1)_shift $(if $(filter rotor_engine,$(1)),rotor_engine_sram_hold)
+
+define handoff_sdc
+build/handoff/$(1)/$(1)_$(2).sdc: $$(call stamp,$$(patsubst %,constraints/%.sdc,$$(call HANDOFF_SDC_$(2),$(1))))
+	mkdir -p $$(dir $$@)
+	cat $$(patsubst %,constraints/%.sdc,$$(call HANDOFF_SDC_$(2),$(1))) > $$@
+endef
+
+$(foreach level,bar_group rotor_engine,$(foreach mode,func shift,$(eval $(call handoff_sdc,$(level),$(mode)))))
+
+bar_group-handoff: build/handoff/bar_group/views.done build/handoff/bar_group/bar_group_func.sdc build/handoff/bar_group/bar_group_shift.sdc
 
 build/handoff/bar_group/views.done: build/bar_group/abstract/views.done $(call stamp,flow/lib/netlists.tcl flow/lib/extract.tcl)
 	$(call handoff_views,bar_group,$(BAR_GROUP_FINAL))
 	cp build/bar_group/abstract/bar_group.lef build/bar_group/abstract/bar_group_*.lib build/handoff/bar_group/
 	touch $@
 
-rotor_engine-handoff: build/handoff/rotor_engine/views.done
+rotor_engine-handoff: build/handoff/rotor_engine/views.done build/handoff/rotor_engine/rotor_engine_func.sdc \
+  build/handoff/rotor_engine/rotor_engine_shift.sdc
 
 build/handoff/rotor_engine/views.done: build/rotor_engine/stamps/eco3.done $(call stamp,flow/lib/views.tcl flow/lib/netlists.tcl flow/lib/extract.tcl)
 	$(call handoff_views,rotor_engine,$(ROTOR_ENGINE_FINAL))
