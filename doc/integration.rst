@@ -173,8 +173,14 @@ file                                      contents
 ``LEVEL.v``, ``LEVEL_power.v``            final netlist without and with supply pins
 ``LEVEL_slow.spef``, ``_typical``,        parasitics from the kit's extraction rules
 ``_fast``
-``LEVEL_func.sdc``, ``LEVEL_shift.sdc``   constraints of each mode
+``LEVEL_func.sdc``, ``LEVEL_shift.sdc``   constraints of each mode, as sign-off reads them
 ========================================  ===============================================
+
+The top's SDC of each mode ends with ``rotor_engine_sram_hold.sdc``, which
+makes the SRAM hold checks 10% stricter. The mode constraints that the flow
+reads still carry an early check derate of 1.10, which loosens the SRAMs'
+negative hold times by about 6 ps. Sign-off and these views apply the
+correction, and the layout of release 1.0 was not rebuilt for it.
 
 The SRAM Liberty of the kit is typical only. Every SRAM arc in the slow and
 fast views is therefore an estimate, timed with a 10% derate. The
