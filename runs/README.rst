@@ -399,10 +399,10 @@ threads, runs 8 to 17 eight; from run 18 on the repair rounds and the top use si
      - 461,986
      - `14_release.rst <14_release.rst>`_
 
-``signoff.csv`` holds the main figures of partition run 24 (which run 26
-matched within 2%) and of top run 27. It is written by
-``signoff run signoff/NAME.toml --record`` and read by the check
-``record`` of later runs.
+``signoff.csv`` holds the main figures of the release build, partition run
+32 and top run 33, written by ``signoff run signoff/NAME.toml --record`` at
+``3f3e58b`` on those databases (SIGNOFF PASS at both levels, 22 and 36
+minutes beside other work). The check ``record`` of later runs reads it.
 
 The segment count was chosen from synthesis and the bench, as
 `03_segment_count.rst <03_segment_count.rst>`_ records.
