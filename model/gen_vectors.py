@@ -18,13 +18,14 @@ SPEED_SCALE = 2 ** 28
 
 
 class Scenario:
-    def __init__(self, name, gates, parameters, factor_words, tables, state=None):
+    def __init__(self, name, gates, parameters, factor_words, tables, state=None, partition=None):
         self.name = name
         self.gates = gates
         self.parameters = parameters
         self.factor_words = factor_words
         self.tables = tables
         self.state = state
+        self.partition = partition
 
 
 # Tables, factors and parameters of a machine
@@ -99,6 +100,9 @@ def scenarios():
     result.append(factors_scenario(tables, factor_words, parameters))
     result.append(reverse_scenario(tables, factor_words, parameters))
     result.append(ladder_scenario(tables, parameters))
+    result.append(nu0_scenario(tables, parameters))
+    result.append(nl1_scenario(tables, parameters))
+    result.append(a0_scenario(tables, parameters))
     return result
 
 
@@ -217,11 +221,132 @@ def ladder_scenario(tables, parameters):
     )
 
 
+# Factor words of partition 0 from named entries, all others zero
+FACTOR_BLOCKS = ("B", "A", "NL", "NU")
+FULL = 131071
+MOST_NEGATIVE = -131072
+
+
+def partition_words(entries):
+    words = [0] * (16 * rotor_model.SEGMENTS + 2)
+    for (name, k, row, column), value in entries.items():
+        if name == "C":
+            words[16 * rotor_model.SEGMENTS + k] = value
+        else:
+            words[16 * k + 4 * FACTOR_BLOCKS.index(name) + 2 * row + column] = value
+    return words
+
+
+# Coupling table of quadrant 0 with bars 3 to 6 reversed
+# At the standing angle 0 every bar of quadrant 0 then has a positive alpha coupling, so one
+# volt-second step drives all seven bars the same way.
+def aligned_quadrant(table):
+    result = list(table)
+    for bar in range(3, rotor_model.BARS_PER_QUADRANT):
+        for index in range(rotor_model.ANGLES):
+            alpha, beta = rotor_model.split_coupling(table[bar * rotor_model.ANGLES + index])
+            result[bar * rotor_model.ANGLES + index] = ((-alpha & 0xFFFF) << 16) | (-beta & 0xFFFF)
+    return result
+
+
+# Standing rotor, fast stator and a volt-second step held from step 2 to the end
+def single_partition_scenario(name, steps, tables, parameters, entries):
+    return Scenario(
+        name,
+        [(IDLE_COUNT,) * 3] * 2 + [(HIGHEST_COUNT, LOWEST_COUNT, LOWEST_COUNT)] * (steps - 2),
+        with_changes(parameters, {"INV_J": 0, "VA": FULL, "VB": FULL}),
+        partition_words(entries),
+        [aligned_quadrant(tables[0])] + tables[1:],
+        partition=0,
+    )
+
+
+# Drive pump on conductor 1 of segments 1 to 3
+# The drive sets j_1 of segments 1 to 3 growing until they hold at a clamp, from where the back
+# pass of segment 1 saturates its opd operand at -2^17 in every step.
+PUMP = {
+    ("B", 1, 1, 1): FULL, ("A", 1, 1, 1): -FULL,
+    ("B", 2, 1, 1): FULL, ("A", 2, 1, 1): -FULL,
+    ("B", 3, 1, 1): FULL,
+    ("C", 1, 0, 0): MOST_NEGATIVE,
+}
+
+# Unstable ladder on conductor 0 of every segment, excited only through j_1 of segment 0
+AMPLIFIER = {
+    ("B", 0, 0, 0): FULL, ("B", 0, 0, 1): FULL, ("A", 0, 0, 0): -FULL,
+    ("B", 1, 0, 0): FULL, ("A", 1, 0, 0): -FULL,
+    ("B", 2, 0, 0): FULL, ("A", 2, 0, 0): -FULL,
+    ("B", 3, 0, 0): FULL,
+}
+
+
+# NU_0 entry 11 alone feeds j_1 of segment 0
+# With the pump held, the entry adds exactly -NU / 2 a step, so -402 adds 201 and the word with
+# bit 1 cleared adds 202. The flux carries only bits 31 to 14 of a loop current, so this
+# 1 LSB a step reaches it through the window of steps in which the two ramps lie on either side
+# of a multiple of 2^14, and the ladder on conductor 0 grows that difference for about 300 steps.
+def nu0_scenario(tables, parameters):
+    entries = dict(PUMP)
+    entries.update(AMPLIFIER)
+    entries[("NU", 0, 1, 1)] = -402
+    return single_partition_scenario("nu0", 600, tables, parameters, entries)
+
+
+# Drive pump on conductor 0 of segments 1 to 3
+# It holds the forward pass of segment 0, conductor 1, at a clamp of its opd operand.
+KICK = {
+    ("B", 1, 0, 0): FULL, ("A", 1, 0, 0): -FULL,
+    ("B", 2, 0, 0): FULL, ("A", 2, 0, 0): -FULL,
+    ("A", 0, 1, 0): -FULL,
+    ("C", 0, 0, 0): MOST_NEGATIVE,
+}
+
+# Unstable conductor 1 of segments 2 and 3, read into j_0 of segment 3
+CONDUCTOR_1 = {
+    ("B", 2, 1, 1): FULL, ("A", 2, 1, 1): -FULL,
+    ("B", 3, 1, 1): FULL, ("B", 3, 0, 1): FULL,
+}
+
+
+# NL_1 entry 11 alone feeds j_1 of segment 1
+# The entry is 512, bit 9 alone, so the current of segment 1, conductor 1, grows by up to 256 a
+# step, and the same loads with that bit cleared leave it and all that follows at zero.
+def nl1_scenario(tables, parameters):
+    entries = dict(KICK)
+    entries.update(CONDUCTOR_1)
+    entries[("NL", 1, 1, 1)] = 512
+    return single_partition_scenario("nl1", 350, tables, parameters, entries)
+
+
+# A_0 entry 00 alone feeds j_0 of segment 0
+# The entry is 8, bit 3 alone, and reads the branch above segment 0 once the kick holds it at
+# its clamp, so j_0 of segment 0 grows by 1024 a step. An unstable block of segment 0, NL_1 and
+# conductor 1 of segments 1 to 3 carry it to the flux. With that bit inverted all of them stay
+# at zero.
+def a0_scenario(tables, parameters):
+    entries = dict(KICK)
+    del entries[("A", 0, 1, 0)]
+    entries.update({
+        ("B", 0, 0, 0): MOST_NEGATIVE, ("B", 0, 0, 1): FULL,
+        ("B", 0, 1, 0): MOST_NEGATIVE, ("B", 0, 1, 1): FULL,
+        ("A", 0, 0, 0): 8,
+        ("NL", 1, 1, 1): FULL,
+        ("B", 1, 1, 1): MOST_NEGATIVE, ("A", 1, 1, 1): MOST_NEGATIVE,
+        ("B", 2, 1, 1): FULL, ("A", 2, 1, 1): MOST_NEGATIVE,
+        ("B", 3, 1, 1): FULL, ("B", 3, 0, 1): FULL,
+    })
+    return single_partition_scenario("a0", 300, tables, parameters, entries)
+
+
 def configuration(scenario):
     writer = packets.PacketWriter()
     for target, words in enumerate(scenario.tables):
         writer.table(target, words)
-    writer.factors(scenario.factor_words)
+    if scenario.partition is None:
+        writer.factors(scenario.factor_words)
+    else:
+        writer.factors([0] * len(scenario.factor_words))
+        writer.factors(scenario.factor_words, target=scenario.partition)
     writer.parameters(scenario.parameters)
     if scenario.state is not None:
         writer.state(6, scenario.state)

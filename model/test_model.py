@@ -221,7 +221,7 @@ def test_vectors_regenerate_identically(tmp_path):
         steps, words, clamps[scenario.name] = gen_vectors.generate(scenario, tmp_path)
         print(f"vectors: {scenario.name} regenerated, {steps} steps, {words} configuration words")
     names = sorted(path.name for path in tmp_path.iterdir())
-    assert len(names) == 45
+    assert len(names) == 60
     match, mismatch, errors = filecmp.cmpfiles(gen_vectors.CASES, tmp_path, names, shallow=False)
     assert mismatch == [] and errors == []
 
