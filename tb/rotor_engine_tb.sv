@@ -2034,6 +2034,12 @@ module rotor_engine_tb;
     run_unaligned_after_reset("ladder");
   endtask
 
+  // Load factor words into partition 0 alone whose single low bit starts every current it carries
+  // These reach bits of NU_0, NL_1 and A_0 that reach the flux only through a few LSB a step.
+  task automatic test_a0();
+    run_unaligned_after_reset("a0");
+  endtask
+
   // Choose and run the test
   initial begin
     int unsigned seed = 1;
@@ -2078,6 +2084,15 @@ module rotor_engine_tb;
         test_reverse();
         test_ladder();
       end
+      "angle63_reverse_ladder_a0": begin
+        run_case("angle63", 1'b0);
+        test_reverse();
+        test_ladder();
+        test_a0();
+      end
+      "nu0": run_case("nu0", 1'b0);
+      "nl1": run_case("nl1", 1'b0);
+      "a0": run_case("a0", 1'b0);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
