@@ -63,7 +63,10 @@
       "+test=decay",
       "+test=vstep",
       "+test=angle63",
-      "+test=factors"
+      "+test=factors",
+      "+test=nu0",
+      "+test=nl1",
+      "+test=a0"
     ]
   },
   "spec": "doc/specification.rst",

@@ -75,7 +75,7 @@
       "+test=reset_min +seed=7",
       "+test=packets",
       "+test=stop_load",
-      "+test=angle63_reverse_ladder",
+      "+test=angle63_reverse_ladder_a0",
       "+test=overrun",
       "+test=saturation",
       "+test=decay",
