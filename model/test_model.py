@@ -6,6 +6,7 @@ import numpy
 import pytest
 
 import factors
+import fault_margin
 import gen_vectors
 import machine
 import packets
@@ -291,3 +292,14 @@ def test_ladder_reaches_the_lowest_branches():
     # Check the branch above segment 0 passes one per-unit, so the low bits of A_0 reach its history
     assert largest[1] > CURRENT_SCALE
     assert engine.speed == 0
+
+
+# Check each factor bit case changes many DAC words, and that the bar fails on a case that misses it
+@pytest.mark.parametrize("case, word, bit, change, passes", [
+    ("nu0", 15, 1, "stuck0", True),
+    ("nl1", 27, 9, "stuck0", True),
+    ("a0", 4, 3, "invert", True),
+    ("ladder", 15, 1, "stuck0", False),
+])
+def test_factor_bit_margin(case, word, bit, change, passes):
+    assert (fault_margin.main([case, str(word), str(bit), change]) == 0) == passes
