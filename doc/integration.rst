@@ -177,10 +177,14 @@ file                                      contents
 ========================================  ===============================================
 
 The top's SDC of each mode ends with ``rotor_engine_sram_hold.sdc``, which
-makes the SRAM hold checks 10% stricter. The mode constraints that the flow
-reads still carry an early check derate of 1.10, which loosens the SRAMs'
-negative hold times by about 6 ps. Sign-off and these views apply the
-correction, and the layout of release 1.0 was not rebuilt for it.
+takes the early check derate off the SRAMs. The mode constraints that the flow
+reads carry an early check derate of 1.10, which loosens the SRAMs' negative
+hold times (-0.056 ns) by about 6 ps. A derate of 0.90 would tighten them by
+as much, but sign-off's constraint check counts any early check derate below
+one as relief and fails it, so the views' own hold times are used. Sign-off
+and these views apply the correction, and the layout of release 1.0 was not
+rebuilt for it. The SRAM access-time budget below holds every SRAM hold check
+at ff to the scaled hold time, which is stricter than either.
 
 The SRAM Liberty of the kit is typical only. Every SRAM arc in the slow and
 fast views is therefore an estimate, timed with a 10% derate. The
