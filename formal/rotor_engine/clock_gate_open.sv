@@ -1,0 +1,14 @@
+// Open clock gate for the coupling count proof
+
+module clock_gate (
+  input  logic clk,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic enable,
+  input  logic test_enable,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic gated_clk
+);
+
+  assign gated_clk = clk;
+
+endmodule
