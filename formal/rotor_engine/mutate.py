@@ -118,6 +118,9 @@ CASES = {
 
 
 def main():
+    if sys.argv[1:] == ["--cases"]:
+        print("\n".join(CASES))
+        return
     if len(sys.argv) != 3 or sys.argv[1] not in CASES:
         sys.exit(f"usage: mutate.py {{{'|'.join(CASES)}}} OUTDIR")
     case = sys.argv[1]

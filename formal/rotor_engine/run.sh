@@ -8,13 +8,14 @@ root="$(cd "$here/../.." && pwd)"
 out="$root/build/formal/rotor_engine"
 export TMPDIR=/tmp
 
-all_proofs=(magnitude_alpha coupling_count)
+all_proofs=(multiplier_range torque_clamp magnitude_alpha coupling_count)
 proofs=("${@:-${all_proofs[@]}}")
 limit=1800
 failures=0
 
 mkdir -p "$out"
 cd "$here" || exit 1
+cases="$(python3 mutate.py --cases)"
 
 for proof in "${proofs[@]}"; do
   if [[ ! -f "$proof.sby" ]]; then
@@ -25,6 +26,7 @@ for proof in "${proofs[@]}"; do
 
   # Write the mutant and its bad case from the RTL
   for case in "$proof" "${proof}_bad"; do
+    grep -qx "$case" <<< "$cases" || continue
     if ! python3 mutate.py "$case" "$out/mutants/$case"; then
       echo "run.sh: $case: mutated copy not written"
       failures=$((failures + 1))
@@ -32,21 +34,28 @@ for proof in "${proofs[@]}"; do
     fi
   done
 
-  # Prove the mutant equivalent, then see the bad case fail
-  for task in mutant bad; do
-    expected=PASS
-    [[ "$task" == bad ]] && expected=FAIL
+  # Run each task: the prove task must pass, every other task must fail
+  tasks="$(sed -n '/^\[tasks\]/,/^\[/p' "$proof.sby" | grep -v '^\[' | grep -v '^$')"
+  if [[ -z "$tasks" ]]; then
+    echo "run.sh: $proof: no tasks"
+    failures=$((failures + 1))
+    continue
+  fi
+  for task in $tasks; do
+    expected=FAIL
+    [[ "$task" == prove ]] && expected=PASS
     workdir="$out/${proof}_$task"
+    log="$out/${proof}_$task.log"
     echo "run.sh: $proof $task: running, expecting $expected"
     started=$SECONDS
-    timeout "$limit" sby -f -d "$workdir" "$proof.sby" "$task" > "$out/${proof}_$task.log" 2>&1
+    timeout "$limit" sby -f -d "$workdir" "$proof.sby" "$task" > "$log" 2>&1
     status="$(head -n 1 "$workdir/status" 2>/dev/null | cut -d ' ' -f 1)"
     [[ -n "$status" ]] || status="NO RESULT"
     elapsed=$((SECONDS - started))
     if [[ "$status" == "$expected" ]]; then
       echo "run.sh: $proof $task: $status as expected, $elapsed s"
     else
-      echo "run.sh: $proof $task: $status, expected $expected, $elapsed s (log $out/${proof}_$task.log)"
+      echo "run.sh: $proof $task: $status, expected $expected, $elapsed s (log $log)"
       failures=$((failures + 1))
     fi
   done
@@ -56,4 +65,4 @@ if ((failures > 0)); then
   echo "run.sh: $failures unexpected results"
   exit 1
 fi
-echo "run.sh: all ${#proofs[@]} proofs as expected"
+echo "run.sh: ${#proofs[@]} proofs, every result as expected"
