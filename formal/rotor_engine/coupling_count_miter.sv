@@ -111,7 +111,7 @@ module coupling_count_miter
     end
   end
 
-  // Compare every output and every clock gate input in every cycle
+  // Compare every output and every clock gate enable in every cycle
   always_comb begin
     assert (busy[0] == busy[1]);
     assert (sweeping[0] == sweeping[1]);
@@ -135,8 +135,9 @@ module coupling_count_miter
   end
 
   // Keep the sweep bar within the seven entries
-  // The partition reads the buffer at this bar one cycle later, so a read of entry 7, which is
-  // undefined, never happens there and is left out of the comparison above.
+  // The partition reads the buffer at this bar one cycle later, so it never reads entry 7, which
+  // is undefined, once its bar register has loaded in the first cycle after power-up. That read
+  // is left out of the comparison above.
   always_comb begin
     if (!initial_cycle) begin
       assert (bar[0] <= 3'd6);

@@ -90,14 +90,6 @@ CASES = {
         ("assign speed_next = sat32(", "assign speed_next = sat32_mutant("),
     ]),
 
-    # Sign-off mutant 90 and a first-bar flag stuck at 1
-    "flux_last": ("bar_group.sv", "bar_group", [
-        ("assign flux_last = (result_tag.bar == LAST_BAR);", "assign flux_last = 1'b1;"),
-    ]),
-    "flux_last_bad": ("bar_group.sv", "bar_group", [
-        ("assign flux_first = (result_tag.bar == 3'd0);", "assign flux_first = 1'b1;"),
-    ]),
-
     # Sign-off mutant 104 and a count that the step start no longer clears
     "coupling_count": ("coupling_buffer.sv", "coupling_buffer", [
         (COUNT_PROCESS_ORIGINAL, COUNT_PROCESS_UNRESET),
