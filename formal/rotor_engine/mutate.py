@@ -90,6 +90,14 @@ CASES = {
         ("assign speed_next = sat32(", "assign speed_next = sat32_mutant("),
     ]),
 
+    # Sign-off mutant 90 and the same flag stuck at 0
+    "flux_last": ("bar_group.sv", "bar_group", [
+        ("assign flux_last = (result_tag.bar == LAST_BAR);", "assign flux_last = 1'b1;"),
+    ]),
+    "flux_last_bad": ("bar_group.sv", "bar_group", [
+        ("assign flux_last = (result_tag.bar == LAST_BAR);", "assign flux_last = 1'b0;"),
+    ]),
+
     # Sign-off mutant 104 and a count that the step start no longer clears
     "coupling_count": ("coupling_buffer.sv", "coupling_buffer", [
         (COUNT_PROCESS_ORIGINAL, COUNT_PROCESS_UNRESET),
