@@ -90,6 +90,11 @@ CASES = {
         ("assign speed_next = sat32(", "assign speed_next = sat32_mutant("),
     ]),
 
+    # A stator word broadcast in every cycle, which the top's contract proof must reject
+    "top_contract_bad": ("rotor_engine.sv", None, [
+        ("      stator_valid <= current_valid;", "      stator_valid <= 1'b1;"),
+    ]),
+
     # Sign-off mutant 90 and the same flag stuck at 0
     "flux_last": ("bar_group.sv", "bar_group", [
         ("assign flux_last = (result_tag.bar == LAST_BAR);", "assign flux_last = 1'b1;"),
@@ -135,14 +140,18 @@ def main():
         text = text.replace(old, new)
 
     # Rename the module so that both copies can stand in one design
-    header = f"module {module}"
-    if text.count(header + " ") + text.count(header + "\n") != 1:
-        sys.exit(f"mutate.py: {case}: no single '{header}' in rtl/{source}")
-    text = text.replace(header, f"module {module}_mutant", 1)
+    # A case without a module replaces the RTL file in a single-copy proof.
+    target_name = source
+    if module is not None:
+        header = f"module {module}"
+        if text.count(header + " ") + text.count(header + "\n") != 1:
+            sys.exit(f"mutate.py: {case}: no single '{header}' in rtl/{source}")
+        text = text.replace(header, f"module {module}_mutant", 1)
+        target_name = f"{module}_mutant.sv"
 
     out = pathlib.Path(sys.argv[2])
     out.mkdir(parents=True, exist_ok=True)
-    target = out / f"{module}_mutant.sv"
+    target = out / target_name
     target.write_text(text)
     print(f"mutate.py: {case}: wrote {target}")
 
