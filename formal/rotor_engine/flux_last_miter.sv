@@ -1,6 +1,8 @@
 // Partition 3 and flux chain miter
 
-module flux_last_miter (
+module flux_last_miter #(
+  parameter bit CONTRACT = 1'b1
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        step_start,
@@ -174,13 +176,13 @@ module flux_last_miter (
 
   // Drive the partition as the top does
   // No step starts and no factor word is written from a step start to that step's flux pulse,
-  // and one stator word arrives inside each step.
+  // and one stator word arrives inside each step. The open case drops this contract.
   always_comb begin
-    if (in_step) begin
+    if (CONTRACT && in_step) begin
       assume (!step_start);
       assume (!factor_valid);
     end
-    if (stator_valid) begin
+    if (CONTRACT && stator_valid) begin
       assume (in_step && !stator_seen);
     end
   end

@@ -8,7 +8,7 @@ root="$(cd "$here/../.." && pwd)"
 out="$root/build/formal/rotor_engine"
 export TMPDIR=/tmp
 
-all_proofs=(multiplier_range torque_clamp magnitude_alpha coupling_count lockstep flux_last)
+all_proofs=(multiplier_range torque_clamp magnitude_alpha coupling_count lockstep top_contract flux_last)
 proofs=("${@:-${all_proofs[@]}}")
 limit=1800
 failures=0
