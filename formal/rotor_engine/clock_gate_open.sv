@@ -1,4 +1,4 @@
-// Open clock gate for the coupling count proof
+// Open clock gate
 
 module clock_gate (
   input  logic clk,

@@ -191,7 +191,8 @@ module flux_last_miter #(
   // The script cuts alpha_sum and beta_sum of both accumulators to free values, which takes the
   // datapath out of the proof. Holding them equal is sound because the two copies differ only
   // in flux_last, which no datapath register reads, and every control signal the datapath
-  // takes is asserted equal below: the control registers, and each use of the busy flag.
+  // takes is asserted equal below: the control registers, and each use of the busy flag. The
+  // clock gates, which are open here, gate only datapath registers, so the cut removes them.
   always_comb begin
     assume (original.u_flux_accumulator.alpha_sum == mutant.u_flux_accumulator.alpha_sum);
     assume (original.u_flux_accumulator.beta_sum == mutant.u_flux_accumulator.beta_sum);

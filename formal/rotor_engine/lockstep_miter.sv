@@ -31,7 +31,8 @@ module lockstep_miter #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Give both quadrants the top's shared inputs and their own data
-  // The bad case starts the second quadrant on its own input.
+  // The bad case starts the second quadrant on its own input. The clock gates are open here,
+  // which is sound because they gate only datapath registers that no compared signal reads.
   assign start[0] = step_start;
   assign start[1] = SHARED_START ? step_start : second_step_start;
 

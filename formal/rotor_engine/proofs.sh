@@ -19,7 +19,7 @@ cases="$(python3 mutate.py --cases)"
 
 for proof in "${proofs[@]}"; do
   if [[ ! -f "$proof.sby" ]]; then
-    echo "run.sh: no proof named $proof"
+    echo "proofs.sh: no proof named $proof"
     failures=$((failures + 1))
     continue
   fi
@@ -28,7 +28,7 @@ for proof in "${proofs[@]}"; do
   for case in "$proof" "${proof}_bad"; do
     grep -qx "$case" <<< "$cases" || continue
     if ! python3 mutate.py "$case" "$out/mutants/$case"; then
-      echo "run.sh: $case: mutated copy not written"
+      echo "proofs.sh: $case: mutated copy not written"
       failures=$((failures + 1))
       continue 2
     fi
@@ -37,7 +37,7 @@ for proof in "${proofs[@]}"; do
   # Run each task: the prove task must pass, every other task must fail
   tasks="$(sed -n '/^\[tasks\]/,/^\[/p' "$proof.sby" | grep -v '^\[' | grep -v '^$')"
   if [[ -z "$tasks" ]]; then
-    echo "run.sh: $proof: no tasks"
+    echo "proofs.sh: $proof: no tasks"
     failures=$((failures + 1))
     continue
   fi
@@ -46,23 +46,23 @@ for proof in "${proofs[@]}"; do
     [[ "$task" == prove ]] && expected=PASS
     workdir="$out/${proof}_$task"
     log="$out/${proof}_$task.log"
-    echo "run.sh: $proof $task: running, expecting $expected"
+    echo "proofs.sh: $proof $task: running, expecting $expected"
     started=$SECONDS
     timeout "$limit" sby -f -d "$workdir" "$proof.sby" "$task" > "$log" 2>&1
     status="$(head -n 1 "$workdir/status" 2>/dev/null | cut -d ' ' -f 1)"
     [[ -n "$status" ]] || status="NO RESULT"
     elapsed=$((SECONDS - started))
     if [[ "$status" == "$expected" ]]; then
-      echo "run.sh: $proof $task: $status as expected, $elapsed s"
+      echo "proofs.sh: $proof $task: $status as expected, $elapsed s"
     else
-      echo "run.sh: $proof $task: $status, expected $expected, $elapsed s (log $log)"
+      echo "proofs.sh: $proof $task: $status, expected $expected, $elapsed s (log $log)"
       failures=$((failures + 1))
     fi
   done
 done
 
 if ((failures > 0)); then
-  echo "run.sh: $failures unexpected results"
+  echo "proofs.sh: $failures unexpected results"
   exit 1
 fi
-echo "run.sh: ${#proofs[@]} proofs, every result as expected"
+echo "proofs.sh: ${#proofs[@]} proofs, every result as expected"
