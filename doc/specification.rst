@@ -113,11 +113,13 @@ Machines
 
 The model carries two machines (``model/machine.py``). The test cases load
 the standard machine, except ``leakage``, which loads the low-leakage machine,
-and three cases that load factor words of their own to reach bits that the
+and six cases that load factor words of their own to reach bits that the
 standard machine leaves unused. ``saturation`` drives the clamps, ``factors``
 couples every segment at full scale with the low bits of each word set, and
 ``ladder`` loads an unstable ladder on conductor 0 alone, whose lowest branches
-carry a few per-unit within the run.
+carry a few per-unit within the run. ``nu0``, ``nl1`` and ``a0`` each make one
+low bit of one factor word the only source of the currents that reach the
+flux (Testbench and mutants).
 That machine has a closed slot opening, so its top leakage is about a quarter
 of the standard one's, and a stronger fundamental coupling. Both share the bar
 resistance, the slot leakage and the stator. The leakage coefficient sigma is
@@ -856,50 +858,122 @@ level with these runs:
 ================  ==============================================================
 level             runs (``+test=``)
 ================  ==============================================================
-``bar_group``     workload, reset_main, saturation, decay, vstep, angle63, factors
+``bar_group``     workload, reset_main, saturation, decay, vstep, angle63,
+                  factors, nu0, nl1, a0
 ``rotor_engine``  workload, config, reset_main, reset_host, reset_min (seed 7),
-                  packets, stop_load, angle63_reverse_ladder, overrun,
+                  packets, stop_load, angle63_reverse_ladder_a0, overrun,
                   saturation, decay, vstep
 ================  ==============================================================
 
-``angle63_reverse_ladder`` runs ``angle63``, ``reverse`` and ``ladder`` in
-turn, each after a main reset, because sign-off takes at most twelve runs.
-``reverse`` is a negative-sequence volt-second step on a rotor held at its
-negative speed clamp, so both voltage axes go negative.
+``angle63_reverse_ladder_a0`` runs ``angle63``, ``reverse``, ``ladder`` and
+``a0`` in turn, each after a main reset, because sign-off takes at most twelve
+runs. ``reverse`` is a negative-sequence volt-second step on a rotor held at
+its negative speed clamp, so both voltage axes go negative.
 
-Sign-off's mutant check, on the benches at ``32efa68`` and the release
-build's netlists, caught 28 of 30 mutants at the partition (16 of 20 in
-control logic) and 29 of 30 at the top (17 of 20). Each survivor was read
-against the specification:
+Factor bit cases
+~~~~~~~~~~~~~~~~
 
-=====  ===============================================  =======================================
-level  survivor                                         why no test catches it
-=====  ===============================================  =======================================
-part.  factor word 15 (NU_0 entry), bit 1 stuck at 0    a real fault, but it adds at most 1 LSB
-                                                        of drive a step, and the flux sees only
-                                                        the air-gap current's bits 31 to 14. No
-                                                        case of up to 400 steps in the model
-                                                        grew it that far. It stays open.
-part.  ``drive_advance`` also in ABOVE rounds           equivalent: LINK rewrites all seven
-                                                        queue entries before DRIVE reads them
-part.  coupling count no longer capped at seven         equivalent at the top, which sends
-                                                        exactly seven coupling words a step
-part.  three ring rotate enables stuck on               equivalent: they add whole turns of a
-                                                        seven-word ring, so no word moves
-top    torque clamp sign                                equivalent: the difference of two 18 x
-                                                        18 products, shifted by 4, can never
-                                                        reach the clamp
-top    ``flux_last`` of ``u_bar_group3`` stuck at 1     equivalent at the top: the flux sum
-                                                        stage takes the sum after bar 6 anyway
-top    coupling count of ``u_bar_group0`` not reset     equivalent: the step start that sets
-                                                        busy clears it before it is read
-top    ``magnitude_alpha`` loaded a slot early          equivalent: the alpha flux is already
-                                                        final at the end of slot 5
-=====  ===============================================  =======================================
+``nu0``, ``nl1`` and ``a0`` load their factor words into partition 0 and zero
+into the others. In each, one low bit of one factor word is the only source of
+the currents that reach the flux, so a fault in that bit changes many DAC
+words, not one. The rotor stands, VA and VB are at full scale, and the gate
+counts step to 140, 10, 10 at step 2 and hold. The coupling table of
+quadrant 0 has bars 3 to 6 reversed, so at angle 0 every bar of the quadrant
+has a positive alpha coupling and the step drives all seven bars the same way.
 
-The equivalence arguments were made by reading the RTL and tracing the
-mutated netlists. They are not proofs. The ``factors`` catch of factor word
-27, bit 9, rests on one crossing of the flux operand's lowest bit at step
-182, and the ``ladder`` catch of factor word 4, bit 3, on that case's exact
-factor values, so a change to either case must be checked again with the
-mutant run.
+=====  =====  ==================================  ========================================
+case   steps  factor word                         path to the flux
+=====  =====  ==================================  ========================================
+nu0    600    NU_0 entry 11 (word 15) is -402     a drive pump holds opd of d_1 at -2^17,
+                                                  so j_1 of segment 0 gains 201 a step
+                                                  (202 with bit 1 cleared), and an unstable
+                                                  ladder on conductor 0 grows the difference
+nl1    350    NL_1 entry 11 (word 27) is 512      a kick on conductor 0 saturates the
+                                                  forward pass of segment 0, so j_1 of
+                                                  segment 1 gains up to 256 a step, carried
+                                                  to the flux by conductor 1
+a0     300    A_0 entry 00 (word 4) is 8          the branch above segment 0 held at its
+                                                  clamp adds 1024 a step to j_0 of
+                                                  segment 0, carried by an unstable block
+                                                  through NL_1 and conductor 1
+=====  =====  ==================================  ========================================
+
+``python3 model/fault_margin.py CASE WORD BIT CHANGE`` runs a case in the
+model with and without one factor bit changed in partition 0. It fails below
+100 differing DAC words or a flux operand difference of 4 LSB. The model tests
+run it for the three cases, and for NU_0 bit 1 on ``ladder``, which must fail.
+These cases load partition 0 alone, so they do not exercise partitions 1 to 3,
+and their words are legal but describe no physical machine.
+
+The NU_0 fault was out of reach of the earlier cases. Bit 1 changes the back
+pass product of NU_0 entry 11 by one LSB only when opd of d_1, conductor 1, is
+near its clamp of 2^17. In the standard-machine cases that operand stays at 11
+or less, and in ``factors`` at 1331 or less, so the product never changes. In
+``saturation`` it changes in 1373 of the 3780 bar steps of partition 0. There
+j_1 of segment 0 gathers less than 900 LSB of difference, below the 2^14 that
+the flux operand resolves, before it runs into its clamp near step 450, which
+erases the difference.
+
+Mutants
+~~~~~~~
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 in control
+logic at each level. On the benches above and the release build's netlists it
+catches 29 of 30 at the partition (16 of 20 in control logic) and 29 of 30 at
+the top (17 of 20). Release 1.0 left nine survivors. The three factor-bit
+mutants are caught with margin:
+
+=====  ================================================  ======  ==========================================
+level  mutant                                            status  settled by
+=====  ================================================  ======  ==========================================
+part.  factor word 15 (NU_0 entry 11), bit 1 stuck at 0  caught  ``nu0``: 191 of 600 DAC words differ from
+                                                                 step 289, flux operand by up to 48 LSB
+part.  factor word 27 (NL_1 entry 11), bit 9 stuck at 0  caught  ``nl1``: 163 of 350 DAC words differ from
+                                                                 step 187, flux operand by up to 21 LSB
+top    factor word 4 (A_0 entry 00), bit 3 inverted      caught  ``a0`` in ``angle63_reverse_ladder_a0``:
+                                                                 175 of 300 DAC words differ from step 125,
+                                                                 flux operand by up to 38 LSB
+=====  ================================================  ======  ==========================================
+
+The counts come from ``model/fault_margin.py``, and the mutated RTL fails
+first at the same steps. At the top, ``ladder`` still fails first on the
+word 4 mutant inside the chained run. ``a0`` alone fails it from step 125,
+which was seen in a run of the mutated bench by hand.
+
+The other survivors are proved equivalent by formal runs in ``formal/``. Each
+is a miter of the RTL and a copy with the sign-off mutant applied, which
+``mutate.py`` writes from ``rtl/``, and both copies start from one arbitrary
+state under reset. Each proof also runs a second, non-equivalent mutation,
+which must fail. ``formal/run.sh LEVEL`` runs a level's proofs and fails on a
+failed, undecided or timed-out proof. Sign-off's mutant check still lists
+these mutants as survivors, because its own proof stops after about a minute.
+
+@@PARTITION_PROOFS@@
+
+=====  ======================================  ======  ============================================
+level  survivor                                status  settled by
+=====  ======================================  ======  ============================================
+top    torque clamp sign                       proved  ``torque_clamp``, k-induction at depth 12,
+                                                       with the product range of
+                                                       ``multiplier_range`` (abc pdr)
+top    ``flux_last`` of ``u_bar_group3``       proved  ``flux_last`` (abc pdr), under the step
+       stuck at 1                                      contract that ``top_contract`` proves at
+                                                       the top and the lockstep that ``lockstep``
+                                                       proves
+top    coupling count of ``u_bar_group0``      proved  ``coupling_count``, k-induction at depth 12
+       not reset
+top    ``magnitude_alpha`` loaded a slot       proved  ``magnitude_alpha``, k-induction at depth 12
+       early
+=====  ======================================  ======  ============================================
+
+The torque proof takes the carry-save product to lie between -(2^34 - 2^17)
+and 2^34, which ``multiplier_range`` proves for any 18-bit operands. With the
+full 36-bit range the same proof fails. Partition 3 gets no step start and no
+factor word from a step start until its flux pulse, and one stator word inside
+each step (``top_contract``, in functional mode). Without that contract the
+``flux_last`` miter fails. ``lockstep`` shows that two quadrants with the
+top's shared inputs give the same read strobes, coupling pulses and flux
+pulses after reset. The proofs model the clock gates as open, and the
+``flux_last`` miter cuts the partition's datapath, which rests on the fact,
+read from the RTL, that the two copies differ only in the line that feeds
+``flux_accumulator.last``. Scan mode is not covered.
