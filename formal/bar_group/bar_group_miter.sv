@@ -254,6 +254,15 @@ module bar_group_miter
                                                           : (issue_operation == OPERATION_FLUX) ? 3'd0
                                                           : issue_segment - 3'd1));
 
+  // Prove the helpers first, then assume them for the outputs
+  // A helper that one run proves holds in every reachable state, so the second run may
+  // assume it. The helpers never assume the outputs, so nothing is circular.
+`ifdef HELPERS
+  `define HELPER(property) assert (property);
+`else
+  `define HELPER(property) assume (property);
+`endif
+
 `include "mutation.svh"
 
   always_comb begin
@@ -274,16 +283,27 @@ module bar_group_miter
       assume (!scan_en);
     end
 
+`ifndef HELPERS
     // Outputs
     assert (flux_valid[0] == flux_valid[1]);
     assert (flux_data[0] == flux_data[1]);
     assert (scan_out[0] == scan_out[1]);
 
-    // Strengthen the induction
-    assert (common_equal);
-    assert (mutated_equal);
-    assert (round_follows);
-    assert (!clocked || decode_follows);
+    // Operands of the shared multipliers
+    // The mutant's multipliers read the original's operand registers, so this must hold
+    // for the outputs above to mean anything.
+    assert (&multiply_equal);
+`endif
+
+    // Helpers
+    `HELPER(control_equal)
+    `HELPER(buffer_equal)
+    `HELPER(&factor_equal)
+    `HELPER(previous_equal)
+    `HELPER(flux_equal)
+    `HELPER(mutated_equal)
+    `HELPER(round_follows)
+    `HELPER(!clocked || decode_follows)
   end
 
 endmodule

@@ -60,11 +60,11 @@
 
   // Phase of the step against the linkages written
   always_comb begin
-    assert (!before_link || ((link_issued == 4'd0) && (link_pending == 4'd0)));
-    assert ((round_operation != OPERATION_LINK) || ((4'(fresh) + link_pending) >= link_issued));
-    assert (!((round_operation == OPERATION_OWN) && (round_segment == 3'(SEGMENTS - 1)))
-            || ((link_issued == 4'(BARS)) && ((4'(fresh) + link_pending) >= 4'(BARS))));
-    assert (!after_link || ((fresh == 3'(BARS)) && (link_pending == 4'd0)));
-    assert ((u_original.operation != OPERATION_DRIVE) || after_link
-            || ((round_operation == OPERATION_OWN) && (round_segment == 3'd0)));
+    `HELPER(!before_link || ((link_issued == 4'd0) && (link_pending == 4'd0)))
+    `HELPER((round_operation != OPERATION_LINK) || ((4'(fresh) + link_pending) >= link_issued))
+    `HELPER(!((round_operation == OPERATION_OWN) && (round_segment == 3'(SEGMENTS - 1)))
+            || ((link_issued == 4'(BARS)) && ((4'(fresh) + link_pending) >= 4'(BARS))))
+    `HELPER(!after_link || ((fresh == 3'(BARS)) && (link_pending == 4'd0)))
+    `HELPER((u_original.operation != OPERATION_DRIVE) || after_link
+            || ((round_operation == OPERATION_OWN) && (round_segment == 3'd0)))
   end
