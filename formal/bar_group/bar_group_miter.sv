@@ -255,11 +255,18 @@ module bar_group_miter
                                                           : issue_segment - 3'd1));
 
   // Prove the helpers first, then assume them for the outputs
-  // A helper that one run proves holds in every reachable state, so the second run may
-  // assume it. The helpers never assume the outputs, so nothing is circular.
-`ifdef HELPERS
+  // The control run proves the sequencing facts alone, the helper run assumes those and
+  // proves the relation of the two copies, and the output run assumes both. A property
+  // that an earlier run proves holds in every reachable state, so a later run may assume
+  // it, and no run assumes what it or a later run proves.
+`ifdef CONTROL
+  `define CONTROL_HELPER(property) assert (property);
+  `define HELPER(property)
+`elsif HELPERS
+  `define CONTROL_HELPER(property) assume (property);
   `define HELPER(property) assert (property);
 `else
+  `define CONTROL_HELPER(property) assume (property);
   `define HELPER(property) assume (property);
 `endif
 
@@ -283,6 +290,7 @@ module bar_group_miter
       assume (!scan_en);
     end
 
+`ifndef CONTROL
 `ifndef HELPERS
     // Outputs
     assert (flux_valid[0] == flux_valid[1]);
@@ -294,6 +302,7 @@ module bar_group_miter
     // for the outputs above to mean anything.
     assert (&multiply_equal);
 `endif
+`endif
 
     // Helpers
     `HELPER(control_equal)
@@ -302,8 +311,10 @@ module bar_group_miter
     `HELPER(previous_equal)
     `HELPER(flux_equal)
     `HELPER(mutated_equal)
-    `HELPER(round_follows)
-    `HELPER(!clocked || decode_follows)
+    `CONTROL_HELPER(clocked || (!u_original.sweeping && !u_original.issue && !round_sweeping))
+    `CONTROL_HELPER((u_original.u_sweep_control.segment <= 3'(SEGMENTS - 1)) && (issue_segment <= 3'(SEGMENTS - 1)))
+    `CONTROL_HELPER(round_follows)
+    `CONTROL_HELPER(!clocked || decode_follows)
   end
 
 endmodule

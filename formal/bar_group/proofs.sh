@@ -6,20 +6,28 @@ cd "$(dirname "$0")/../.."
 out=${FORMAL_OUT:-build/formal/bar_group}
 
 # Each task is a mutant with its proof file and the status that it must give
-# A bad case is a second mutation that is not equivalent, so its proof must fail.
+# A bad case is a second mutation that is not equivalent, so its proof must fail. A partition
+# proof runs in three steps: the sequencing facts of the original copy, the relation of the
+# two copies with those facts assumed, then the outputs with both assumed. An output run
+# counts only because the runs before it passed, and any miss fails the whole script.
 tasks=(
-  "coupling_cap          coupling_cap.sby  PASS"
-  "coupling_cap_bad      coupling_cap.sby  FAIL"
-  "drive_advance         bar_group.sby     PASS"
-  "drive_advance_bad     bar_group.sby     FAIL"
-  "current_ring1         bar_group.sby     PASS"
-  "current_ring1_bad     bar_group.sby     FAIL"
-  "scratch_operand_ring1 bar_group.sby     PASS"
-  "scratch_operand_ring1_bad bar_group.sby FAIL"
-  "scratch_result_ring3  bar_group.sby     PASS"
-  "scratch_result_ring3_bad bar_group.sby  FAIL"
-  "coupling_stream       coupling_stream.sby PASS"
-  "coupling_stream_bad   coupling_stream.sby FAIL"
+  "coupling_cap                  coupling_cap.sby     PASS"
+  "coupling_cap_bad              coupling_cap.sby     FAIL"
+  "coupling_stream               coupling_stream.sby  PASS"
+  "coupling_stream_bad           coupling_stream.sby  FAIL"
+  "bar_group_control             bar_group.sby        PASS"
+  "drive_advance_helpers         bar_group.sby        PASS"
+  "drive_advance                 bar_group.sby        PASS"
+  "drive_advance_bad             bar_group.sby        FAIL"
+  "current_ring1_helpers         bar_group.sby        PASS"
+  "current_ring1                 bar_group.sby        PASS"
+  "current_ring1_bad             bar_group.sby        FAIL"
+  "scratch_operand_ring1_helpers bar_group.sby        PASS"
+  "scratch_operand_ring1         bar_group.sby        PASS"
+  "scratch_operand_ring1_bad     bar_group.sby        FAIL"
+  "scratch_result_ring3_helpers  bar_group.sby        PASS"
+  "scratch_result_ring3          bar_group.sby        PASS"
+  "scratch_result_ring3_bad      bar_group.sby        FAIL"
 )
 
 # Run only the tasks named on the command line, if any
@@ -35,9 +43,10 @@ for entry in "${tasks[@]}"; do
     continue
   fi
 
-  # Generate the mutated copy
-  if python3 formal/bar_group/mutate.py --list | grep -qx "$task"; then
-    python3 formal/bar_group/mutate.py "$task" "$out/mutants/$task" > /dev/null
+  # Generate the mutated copy, shared by a proof and its helper run
+  mutation=${task%_helpers}
+  if python3 formal/bar_group/mutate.py --list | grep -qx "$mutation"; then
+    python3 formal/bar_group/mutate.py "$mutation" "$out/mutants/$mutation" > /dev/null
   fi
 
   # Run the proof
