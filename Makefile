@@ -389,6 +389,13 @@ ci:
 pictures:
 	scripts/layout_pictures.sh
 
+# Formal proofs of the mutant survivors
+# The partition's ring proofs run up to 20 minutes each, so CI runs only its coupling count tasks.
+.PHONY: formal
+formal:
+	formal/run.sh rotor_engine
+	formal/run.sh bar_group
+
 # Unit benches
 .PHONY: unit
 unit:

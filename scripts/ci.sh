@@ -38,6 +38,9 @@ python_checks() {
   python3 -m pytest -q model/test_model.py tests/views/test_views.py tests/flow/test_stage_keys.py
   echo "ci: unit benches"
   make unit
+  echo "ci: formal proofs of the top's survivors and the partition's coupling count"
+  formal/run.sh rotor_engine
+  formal/run.sh bar_group coupling_cap coupling_cap_bad coupling_stream coupling_stream_bad
 }
 
 # Start the two long groups side by side
