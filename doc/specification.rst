@@ -920,8 +920,9 @@ Mutants
 Sign-off's mutant check draws 30 mutants over all modules and 20 in control
 logic at each level. On the benches above and the release build's netlists it
 catches 29 of 30 at the partition (16 of 20 in control logic) and 29 of 30 at
-the top (17 of 20). Release 1.0 left nine survivors. The three factor-bit
-mutants are caught with margin:
+the top (17 of 20). Release 1.0 left ten survivors, six at the partition and
+four at the top, and caught two factor-bit mutants on one exact crossing
+each. The three factor-bit mutants are now caught with margin:
 
 =====  ================================================  ======  ==========================================
 level  mutant                                            status  settled by
@@ -948,7 +949,43 @@ which must fail. ``formal/run.sh LEVEL`` runs a level's proofs and fails on a
 failed, undecided or timed-out proof. Sign-off's mutant check still lists
 these mutants as survivors, because its own proof stops after about a minute.
 
-@@PARTITION_PROOFS@@
+=====  ==========================================  ======  ===========================================
+level  survivor                                    status  settled by
+=====  ==========================================  ======  ===========================================
+part.  ``drive_advance`` also in ABOVE rounds      proved  ``drive_advance``: two partitions from
+                                                           zeros, reset and scan enable free, abc
+                                                           pdr, after ``bar_group_control`` and
+                                                           ``drive_advance_helpers`` (LINK writes all
+                                                           seven queue entries before DRIVE reads)
+part.  coupling count no longer capped at seven    proved  ``coupling_cap``: k-induction on the
+                                                   with a  coupling buffer, for at most seven words
+                                                   gap     between clears. ``coupling_stream``
+                                                           proves on ``coupling_interp`` that the top
+                                                           sends exactly seven a step for starts at
+                                                           least 21 cycles apart. That each start
+                                                           finds the partition idle rests on the step
+                                                           sequencer and is not proved.
+part.  current ring 1 rotate enable stuck on       open    ``current_ring1`` passes (k-induction
+                                                           helpers, then abc pdr, scan enable low),
+                                                           but its bad case ran 8 minutes without a
+                                                           verdict, so the proof has not been seen to
+                                                           fail on a bad input
+part.  scratch ring 3 and scratch ring 1 rotate    open    ``scratch_result_ring3`` and
+       enables stuck on                                    ``scratch_operand_ring1`` do not close: pdr
+                                                           gives no verdict within 20 minutes, and
+                                                           k-induction finds an unreachable state
+                                                           (FLUX with segment 3, then 1)
+=====  ==========================================  ======  ===========================================
+
+The partition's miter starts from zeros with a reset in the first cycle, as
+sign-off's own proof does, reads undefined values as zero, and lets the
+mutated copy share the original's multipliers, which is sound because the
+output runs also prove the multiplier operands equal in both copies. Each
+output run assumes the facts that its helper runs prove, and the runner
+fails unless every run gives its expected verdict. With the ring tasks, which
+wait up to 20 minutes each, ``formal/run.sh bar_group`` takes about two
+hours and exits non-zero on the three open ring tasks. CI runs the coupling
+count tasks of the partition and every proof of the top.
 
 =====  ======================================  ======  ============================================
 level  survivor                                status  settled by
