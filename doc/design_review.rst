@@ -241,3 +241,88 @@ Findings from the design work
      - The ``saturation`` case loads distinct synthetic factor words.
      - bench run ``saturation``
      - passes at b65e16b (model tests and RTL bench)
+
+Mutant survivors
+----------------
+
+Sign-off's mutant check left ten survivors and two narrow catches on release
+1.0. Each row gives the case that no test reached, and what now settles it.
+Proofs run with ``formal/run.sh LEVEL`` on the RTL of b65e16b, bench cases
+with sign-off's mutant check on the release build's netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - M1
+     - Factor word 15 (NU_0 entry 11), bit 1 stuck at 0, changes the drive
+       by one LSB only near the operand clamp, and no case grew that to the
+       flux output's bits.
+     - serious
+     - A case whose only flux source is that bit, held at the clamp by a
+       drive pump and grown by an unstable ladder.
+     - bench run ``nu0``, ``model/fault_margin.py``
+     - caught: 191 of 600 DAC words differ
+   * - M2
+     - Factor word 27 bit 9 and factor word 4 bit 3 were caught on one exact
+       crossing each, so a change of case values could revive them.
+     - minor
+     - Cases whose only flux source is each bit.
+     - bench runs ``nl1`` and ``a0`` (inside
+       ``angle63_reverse_ladder_a0`` at the top)
+     - caught: 163 and 175 DAC words differ
+   * - M3
+     - ``drive_advance`` also fires in ABOVE rounds.
+     - minor
+     - None needed: LINK writes all seven queue entries before DRIVE reads
+       them.
+     - proof ``drive_advance`` with its helper runs
+     - proved equivalent
+   * - M4
+     - The coupling count is no longer capped at seven.
+     - minor
+     - None needed while at most seven words come a step.
+     - proofs ``coupling_cap`` and ``coupling_stream``
+     - proved, except that each step start finds the partition idle, which
+       rests on the step sequencer
+   * - M5
+     - The three ring rotate enables stuck on.
+     - minor
+     - None needed if they add whole turns of a seven-word ring.
+     - proofs ``current_ring1``, ``scratch_result_ring3``,
+       ``scratch_operand_ring1``
+     - open: the first passes but its bad case is undecided, the other two
+       do not close
+   * - M6
+     - The torque clamp's sign bit stuck at 1.
+     - minor
+     - None needed: the difference of two 18 x 18 products, shifted by 4,
+       never reaches the clamp.
+     - proofs ``multiplier_range`` and ``torque_clamp``
+     - proved equivalent
+   * - M7
+     - ``flux_last`` of ``u_bar_group3`` stuck at 1.
+     - minor
+     - None needed: the flux sum stage takes partition 3's word only after
+       bar 6.
+     - proofs ``flux_last``, ``top_contract`` and ``lockstep``
+     - proved equivalent
+   * - M8
+     - The coupling count of ``u_bar_group0`` is never reset.
+     - minor
+     - None needed: the step start that sets busy clears it before it is
+       read.
+     - proof ``coupling_count``
+     - proved equivalent
+   * - M9
+     - ``magnitude_alpha`` is loaded a slot early.
+     - minor
+     - None needed: the alpha flux does not change between slots 5 and 6.
+     - proof ``magnitude_alpha``
+     - proved equivalent
