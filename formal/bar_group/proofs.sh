@@ -37,16 +37,15 @@ misses=0
 mkdir -p "$out"
 : > "$out/summary.txt"
 
+# Write every mutated copy first, since a control or helper run may read another task's copy
+for mutation in $(python3 formal/bar_group/mutate.py --list); do
+  python3 formal/bar_group/mutate.py "$mutation" "$out/mutants/$mutation" > /dev/null
+done
+
 for entry in "${tasks[@]}"; do
   read -r task file expected <<< "$entry"
   if [ ${#selected[@]} -gt 0 ] && [[ " ${selected[*]} " != *" $task "* ]]; then
     continue
-  fi
-
-  # Generate the mutated copy, shared by a proof and its helper run
-  mutation=${task%_helpers}
-  if python3 formal/bar_group/mutate.py --list | grep -qx "$mutation"; then
-    python3 formal/bar_group/mutate.py "$mutation" "$out/mutants/$mutation" > /dev/null
   fi
 
   # Run the proof
@@ -56,7 +55,7 @@ for entry in "${tasks[@]}"; do
   sby -f "formal/bar_group/$file" -d "$out/$task" "$task" > "$out/$task.log" 2>&1 || true
   seconds=$(( $(date +%s) - start ))
 
-  status=$(head -n 1 "$out/$task/status" 2>/dev/null | awk '{print $1}')
+  status=$( (head -n 1 "$out/$task/status" 2>/dev/null || true) | awk '{print $1}')
   status=${status:-ERROR}
   if [ "$status" = "$expected" ]; then
     verdict=ok

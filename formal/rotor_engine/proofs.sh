@@ -49,7 +49,7 @@ for proof in "${proofs[@]}"; do
     echo "proofs.sh: $proof $task: running, expecting $expected"
     started=$SECONDS
     timeout "$limit" sby -f -d "$workdir" "$proof.sby" "$task" > "$log" 2>&1
-    status="$(head -n 1 "$workdir/status" 2>/dev/null | cut -d ' ' -f 1)"
+    status="$( (head -n 1 "$workdir/status" 2>/dev/null || true) | cut -d ' ' -f 1)"
     [[ -n "$status" ]] || status="NO RESULT"
     elapsed=$((SECONDS - started))
     if [[ "$status" == "$expected" ]]; then
