@@ -282,7 +282,7 @@ with sign-off's mutant check on the release build's netlists.
      - minor
      - None needed: LINK writes all seven queue entries before DRIVE reads
        them.
-     - proof ``drive_advance`` with its helper runs
+     - proof ``drive_advance`` with its lemma runs
      - proved equivalent
    * - M4
      - The coupling count is no longer capped at seven.

@@ -966,7 +966,7 @@ part.  coupling count no longer capped at seven    proved  ``coupling_cap``: k-i
                                                            finds the partition idle rests on the step
                                                            sequencer and is not proved.
 part.  current ring 1 rotate enable stuck on       open    ``current_ring1`` passes (k-induction
-                                                           helpers, then abc pdr, scan enable low),
+                                                           lemmas, then abc pdr, scan enable low),
                                                            but its bad case ran 8 minutes without a
                                                            verdict, so the proof has not been seen to
                                                            fail on a bad input
@@ -981,7 +981,7 @@ The partition's miter starts from zeros with a reset in the first cycle, as
 sign-off's own proof does, reads undefined values as zero, and lets the
 mutated copy share the original's multipliers, which is sound because the
 output runs also prove the multiplier operands equal in both copies. Each
-output run assumes the facts that its helper runs prove, and the runner
+output run assumes the facts that its lemma runs prove, and the runner
 fails unless every run gives its expected verdict. With the ring tasks, which
 wait up to 20 minutes each, ``formal/run.sh bar_group`` takes about two
 hours and exits non-zero on the three open ring tasks. CI runs the coupling

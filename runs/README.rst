@@ -398,6 +398,28 @@ threads, runs 8 to 17 eight; from run 18 on the repair rounds and the top use si
      - 0
      - 461,986
      - `14_release.rst <14_release.rst>`_
+   * - 34
+     - bar_group
+     - b65e16b
+     - release 1.0.1 build, GDS, sign-off
+     - +0.122
+     - 0.000
+     - +0.062
+     - 0
+     - 0
+     - 351,364
+     - `17_release.rst <17_release.rst>`_
+   * - 35
+     - rotor_engine
+     - b65e16b
+     - release 1.0.1 build, GDS, sign-off
+     - +0.242
+     - 0.000
+     - +0.048
+     - 0
+     - 0
+     - 461,986
+     - `17_release.rst <17_release.rst>`_
 
 ``signoff.csv`` holds the main figures of the release build, partition run
 32 and top run 33, written by ``signoff run signoff/NAME.toml --record`` at

@@ -1,0 +1,76 @@
+Release 1.0.1 build
+===================
+
+Runs 34 (partition) and 35 (top) are the release build of 1.0.1. They come
+from one ``make signoff`` in a fresh clone of ``3f3e58b``, on 12 threads,
+with an empty ``build/`` and no pull or stage marked current by hand:
+
+::
+
+    git clone <repository> rotor && cd rotor && make signoff
+
+``3f3e58b`` has the layout inputs of release 1.0 (``ce6c286``) and the stage
+keys of ``runs/16_stage_keys.rst``, which call the same ORFS steps with the
+same settings. make started at 00:49 and ended at 04:05 with exit 0, in 196
+minutes. The views of both levels were written at 03:30, and the rest was
+sign-off and the own scripts. Formal proofs, bench and mutant runs and the ``--record``
+runs on the databases of release 1.0 shared the machine for most of that
+time.
+
+=========================  ==========  ==========================================
+step                       minutes     done at
+=========================  ==========  ==========================================
+partition to GDS           42          01:31
+partition repair rounds    23          01:54, with its abstract
+top to GDS                 61          02:55
+top repair rounds          33          03:28
+hand-off views             2           03:30
+=========================  ==========  ==========================================
+
+``make signoff`` from a clean checkout of ``55e52e7``, run alone on another
+machine of the same kind, took 316 minutes, and release 1.0's (runs 32 and
+33) took 192 here. The cause of that difference was not traced.
+
+Equal to release 1.0
+--------------------
+
+Every result of runs 34 and 35 equals that of runs 32 and 33:
+
+* the synthesized netlists and each level's final netlist, byte for byte;
+* the hand-off LEF, Liberty at three corners and netlists with and without
+  supply pins, byte for byte;
+* the hand-off SPEF at three corners, but for its date line;
+* the hand-off GDS of both levels, record for record but for the dates of
+  the library and its cells (3,675,640 records for the partition and
+  13,763,069 for the top);
+* every figure of both sign-off reports.
+
+Verdicts
+--------
+
+``scripts/signoff_all.sh`` ended with "signoff: every step passed":
+
+=====================  ================================================================
+step                   result
+=====================  ================================================================
+``bar_group``          SIGNOFF PASS, 28 passed; not applicable: lock, frozen, macros,
+                       rebuilt, levels, faults; record 16 of 16 within 2% of runs 32
+``rotor_engine``       SIGNOFF PASS, 30 passed; not applicable: lock, frozen, rebuilt,
+                       faults; record 16 of 16 within 2% of run 33
+chains (own)           pass: chains 0 and 1 of 3,023 and 3,022 flops, chains 8 to 11
+                       of 4,983 flops in all
+clock balance (own)    pass at slow and fast: every SRAM pin within 0.416 ns of its
+                       capture registers (limit 0.5 ns), gate_capture within 0.292 ns
+                       (limit 0.6 ns)
+scan flush (own)       pass: 29,163 of 29,163 flops on chains
+four-state reset       pass at both levels
+(own)
+flat timing (own)      pass, with the figures of release 1.0
+layout and floorplan   pass: floorplan, layout, drop and congestion
+(own)
+analog supply LVS      pass: VDDA and VSSA run only from their own south pins to
+(own)                  gate_capture
+=====================  ================================================================
+
+The ``lock`` check is not applicable in a clone outside the project's
+workspace; ``signoff lock`` in the workspace printed LOCK PASS.

@@ -6,17 +6,17 @@ The rotor engine is a deep-bar induction-machine rotor solver for a motor-emulat
 
 ## Release 1.0.1
 
-Release 1.0.1 keeps the layout of release 1.0 and adds what chip integration asked of its hand-off: bench cases and proofs for the mutants that release 1.0 left alive, recorded release figures, worst-path excerpts, an SRAM access-time budget, and flow stages that rerun by the content of their inputs. Its databases are built from commit `3f3e58b` by one `make signoff` in a fresh clone on 12 threads (runs 34 and 35, `runs/17_release.rst`), with the same layout inputs as release 1.0 (`ce6c286`). Both levels came out equal to release 1.0: netlists, Liberty and LEF byte for byte, GDS and SPEF but for their dates, and every report figure. `bar_group` and `rotor_engine` each say SIGNOFF PASS there, and every own script passes. The release commit is `@@RELEASE@@`, at which `signoff run --release` says SIGNOFF PASS at both levels. The RTL is that of `b65e16b`. Figures come from runs 34 and 35 and equal those of runs 32 and 33; own checks are marked (own).
+Release 1.0.1 keeps the layout of release 1.0 and adds what chip integration asked of its hand-off: bench cases and proofs for the mutants that release 1.0 left alive, recorded release figures, worst-path excerpts, an SRAM access-time budget, and flow stages that rerun by the content of their inputs. Its databases are built from commit `3f3e58b` by one `make signoff` in a fresh clone on 12 threads (runs 34 and 35, `runs/17_release.rst`), with the same layout inputs as release 1.0 (`ce6c286`). Both levels came out equal to release 1.0: netlists, Liberty and LEF byte for byte, GDS and SPEF but for their dates, and every report figure. `bar_group` and `rotor_engine` each say SIGNOFF PASS there, and every own script passes. The RTL is that of `b65e16b`. Figures come from runs 34 and 35 and equal those of runs 32 and 33; own checks are marked (own).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | model step | at most 150 cycles | 134 cycles (`step_cycles`) | 34, 35 |
-| bench on RTL and on both final netlists | all pass | top 12 runs, partition 10 runs, all pass on RTL and in gate-level simulation (`@@RELEASE@@`) | 34, 35 |
+| bench on RTL and on both final netlists | all pass | top 12 runs, partition 10 runs, all pass on RTL and in gate-level simulation | 34, 35 |
 | partition setup / hold, func | no negative slack | ss +0.122 / +0.413, tt +4.951 / +0.144, ff +5.852 / +0.062 ns | 34 |
 | partition setup / hold, shift | no negative slack | ss +8.352 / +0.413, tt +10.561 / +0.144, ff +11.473 / +0.062 ns | 34 |
 | top setup / hold, func | no negative slack | ss +0.242 / +0.380, tt +3.836 / +0.125, ff +4.712 / +0.048 ns | 35 |
 | top setup / hold, shift | no negative slack | ss +1.413 / +0.332, tt +7.546 / +0.112, ff +9.914 / +0.048 ns | 35 |
-| flat timing, both modes, ss and ff (own) | no negative slack | setup +0.122 ns (func ss), hold +0.048 ns (ff); boundary hold +0.078 ns; SRAM inputs @@SRAMHOLD@@ ns hold at ff | 34, 35 |
+| flat timing, both modes, ss and ff (own) | no negative slack | setup +0.122 ns (func ss), hold +0.048 ns (ff); boundary hold +0.078 ns; SRAM inputs +0.187 ns hold at ff | 34, 35 |
 | SRAM paths with arcs scaled to the corner (own, estimate) | no negative slack | read setup +2.378 ns, inputs +9.054 ns at ss; inputs +0.154 ns hold at ff | 34, 35 |
 | slew, slow corner | 0.75 ns | no miss at either level | 34, 35 |
 | load | Liberty limits | no miss at either level | 34, 35 |
@@ -25,7 +25,7 @@ Release 1.0.1 keeps the layout of release 1.0 and adds what chip integration ask
 | outline goals | 662,700 and 7,317,820 um2 | 662,698 and 7,317,818 um2 | 34, 35 |
 | cells, utilization | | partition 26,691 at 57.8%, top 43,244 at 66.6% | 34, 35 |
 | power at tt, workload | | partition 19.9 mW; top 171.4 mW with its macros | 34, 35 |
-| mutants caught | 85%, control 70% | partition 29 of 30, control 16 of 20; top 29 of 30, control 17 of 20 (`@@RELEASE@@`) | 34, 35 |
+| mutants caught | 85%, control 70% | partition 29 of 30, control 16 of 20; top 29 of 30, control 17 of 20 | 34, 35 |
 | mutant survivors settled (own) | | 7 of 10 proved equivalent (`formal/`), 3 ring enables open | |
 
 The worst path of each check and level, with its ten worst endpoints, is in `runs/worst_paths_*.txt` (`make worst-paths`), and the specification's margin section says what limits each. `runs/signoff.csv` holds the figures of runs 32 and 33, written by `signoff run --record`, which runs 34 and 35 match.
@@ -78,7 +78,7 @@ It takes about 15 minutes. It runs `signoff run --only lock,design,bench,coverag
 | `make rotor_engine-final` | top to GDS, with the partition's views | 56 to 65 minutes |
 | `make rotor_engine-eco` | three repair rounds on the routed top: extraction at each corner, repair, own edits in the third, reroute, GDS | 33 to 36 minutes |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF at three corners and SDC per mode of both levels in `build/handoff/` (listed in `doc/integration.rst`) | 2 to 5 minutes |
-| `make signoff` | both levels from a clean checkout, then `signoff run` at both levels and the own scripts (`scripts/signoff_all.sh`) | @@SIGNOFFTIME@@ |
+| `make signoff` | both levels from a clean checkout, then `signoff run` at both levels and the own scripts (`scripts/signoff_all.sh`) | 192 to 316 minutes |
 | `make worst-paths` | worst-path excerpts of both levels and the flat design in `runs/` (`RUN=` names the run in their heads) | 3 to 4 minutes |
 | `make sram-budget` | SRAM access-time budget with the SRAM arcs scaled to each corner | 3 to 4 minutes |
 | `make formal` | every proof in `formal/`, with its bad case; the partition's ring proofs wait up to 20 minutes each | about 2 hours |
