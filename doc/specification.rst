@@ -982,7 +982,13 @@ sign-off's own proof does, reads undefined values as zero, and lets the
 mutated copy share the original's multipliers, which is sound because the
 output runs also prove the multiplier operands equal in both copies. Each
 output run assumes the facts that its lemma runs prove, and the runner
-fails unless every run gives its expected verdict. With the ring tasks, which
+fails unless every run gives its expected verdict. The facts about the
+environment that the proofs assume (at most seven coupling words a step, and
+the step contract of partition 3) lie inside the top, where sign-off's benches
+may not look, so they are not bench assertions. They are proved instead on the
+units that produce them, by ``coupling_stream`` on ``coupling_interp`` and by
+``top_contract`` on the whole top, and each start finding the partition idle
+is proved by neither. With the ring tasks, which
 wait up to 20 minutes each, ``formal/run.sh bar_group`` takes about two
 hours and exits non-zero on the three open ring tasks. CI runs the coupling
 count tasks of the partition and every proof of the top.

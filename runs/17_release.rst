@@ -74,3 +74,40 @@ analog supply LVS      pass: VDDA and VSSA run only from their own south pins to
 
 The ``lock`` check is not applicable in a clone outside the project's
 workspace; ``signoff lock`` in the workspace printed LOCK PASS.
+
+Release runs
+------------
+
+At ``343a66e``, the release commit, ``signoff run --release`` judged the
+release databases at each level from a fresh clone whose ``build/`` was the
+release build. It adds the ``nu0``, ``nl1`` and ``a0`` cases and the
+corrected SRAM hold derate of ``constraints/rotor_engine_sram_hold.sdc`` to
+what ``make signoff`` judged, and changes no input of the layout:
+
+=====================  ================================================================
+level                  verdict
+=====================  ================================================================
+``bar_group``          SIGNOFF PASS, 28 passed; not applicable: lock, frozen, macros,
+                       rebuilt, levels, faults (10 minutes). Mutants 29 of 30, control
+                       16 of 20; survivors 28, 91, 98, 105 and 110.
+``rotor_engine``       SIGNOFF PASS, 30 passed; not applicable: lock, frozen, rebuilt,
+                       faults (24 minutes). Mutants 29 of 30, control 17 of 20;
+                       survivors 2, 90, 104 and 107.
+=====================  ================================================================
+
+Every survivor but the three ring enables of the partition (98, 105 and 110)
+is proved equivalent in ``formal/`` (``doc/specification.rst``, Testbench and
+mutants). Sign-off's own proof stops after about a minute, so its check still
+counts them.
+
+On the same databases, ``scripts/flat_timing.sh`` of ``8926ce8``, whose
+scripts and constraints the release commit keeps, passed with the corrected
+derate. The SRAM inputs' hold at ff went from +0.192 ns to
++0.187 ns, and every other figure stayed:
+
+=========  ===========  ================  ================
+level      mode         ss                ff
+=========  ===========  ================  ================
+flat       func         +0.122 / +0.380   +4.712 / +0.048
+flat       shift        +1.413 / +0.380   +9.587 / +0.048
+=========  ===========  ================  ================

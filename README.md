@@ -6,12 +6,12 @@ The rotor engine is a deep-bar induction-machine rotor solver for a motor-emulat
 
 ## Release 1.0.1
 
-Release 1.0.1 keeps the layout of release 1.0 and adds what chip integration asked of its hand-off: bench cases and proofs for the mutants that release 1.0 left alive, recorded release figures, worst-path excerpts, an SRAM access-time budget, and flow stages that rerun by the content of their inputs. Its databases are built from commit `3f3e58b` by one `make signoff` in a fresh clone on 12 threads (runs 34 and 35, `runs/17_release.rst`), with the same layout inputs as release 1.0 (`ce6c286`). Both levels came out equal to release 1.0: netlists, Liberty and LEF byte for byte, GDS and SPEF but for their dates, and every report figure. `bar_group` and `rotor_engine` each say SIGNOFF PASS there, and every own script passes. The RTL is that of `b65e16b`. Figures come from runs 34 and 35 and equal those of runs 32 and 33; own checks are marked (own).
+Release 1.0.1 keeps the layout of release 1.0 and adds what chip integration asked of its hand-off: bench cases and proofs for the mutants that release 1.0 left alive, recorded release figures, worst-path excerpts, an SRAM access-time budget, and flow stages that rerun by the content of their inputs. Its databases are built from commit `3f3e58b` by one `make signoff` in a fresh clone on 12 threads (runs 34 and 35, `runs/17_release.rst`), with the same layout inputs as release 1.0 (`ce6c286`). Both levels came out equal to release 1.0: netlists, Liberty and LEF byte for byte, GDS and SPEF but for their dates, and every report figure. `bar_group` and `rotor_engine` each say SIGNOFF PASS there, and every own script passes. The release commit is `343a66e`, at which `signoff run --release` says SIGNOFF PASS at both levels on those databases, with the new bench cases on RTL and both netlists. The RTL is that of `b65e16b`. Figures come from runs 34 and 35 and equal those of runs 32 and 33; own checks are marked (own).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | model step | at most 150 cycles | 134 cycles (`step_cycles`) | 34, 35 |
-| bench on RTL and on both final netlists | all pass | top 12 runs, partition 10 runs, all pass on RTL and in gate-level simulation | 34, 35 |
+| bench on RTL and on both final netlists | all pass | top 12 runs, partition 10 runs, all pass on RTL and in gate-level simulation (`343a66e`) | 34, 35 |
 | partition setup / hold, func | no negative slack | ss +0.122 / +0.413, tt +4.951 / +0.144, ff +5.852 / +0.062 ns | 34 |
 | partition setup / hold, shift | no negative slack | ss +8.352 / +0.413, tt +10.561 / +0.144, ff +11.473 / +0.062 ns | 34 |
 | top setup / hold, func | no negative slack | ss +0.242 / +0.380, tt +3.836 / +0.125, ff +4.712 / +0.048 ns | 35 |
@@ -25,7 +25,7 @@ Release 1.0.1 keeps the layout of release 1.0 and adds what chip integration ask
 | outline goals | 662,700 and 7,317,820 um2 | 662,698 and 7,317,818 um2 | 34, 35 |
 | cells, utilization | | partition 26,691 at 57.8%, top 43,244 at 66.6% | 34, 35 |
 | power at tt, workload | | partition 19.9 mW; top 171.4 mW with its macros | 34, 35 |
-| mutants caught | 85%, control 70% | partition 29 of 30, control 16 of 20; top 29 of 30, control 17 of 20 | 34, 35 |
+| mutants caught | 85%, control 70% | partition 29 of 30, control 16 of 20; top 29 of 30, control 17 of 20 (`343a66e`) | 34, 35 |
 | mutant survivors settled (own) | | 7 of 10 proved equivalent (`formal/`), 3 ring enables open | |
 
 The worst path of each check and level, with its ten worst endpoints, is in `runs/worst_paths_*.txt` (`make worst-paths`), and the specification's margin section says what limits each. `runs/signoff.csv` holds the figures of runs 32 and 33, written by `signoff run --record`, which runs 34 and 35 match.
