@@ -297,8 +297,8 @@ with sign-off's mutant check on the release build's netlists.
      - None needed if they add whole turns of a seven-word ring.
      - proofs ``current_ring1``, ``scratch_result_ring3``,
        ``scratch_operand_ring1``
-     - open: the first passes but its bad case is undecided, the other two
-       do not close
+     - open: the first passes but its bad case times out after 20 minutes,
+       the other two do not close
    * - M6
      - The torque clamp's sign bit stuck at 1.
      - minor

@@ -967,9 +967,9 @@ part.  coupling count no longer capped at seven    proved  ``coupling_cap``: k-i
                                                            sequencer and is not proved.
 part.  current ring 1 rotate enable stuck on       open    ``current_ring1`` passes (k-induction
                                                            lemmas, then abc pdr, scan enable low),
-                                                           but its bad case ran 8 minutes without a
-                                                           verdict, so the proof has not been seen to
-                                                           fail on a bad input
+                                                           but its bad case timed out after 20
+                                                           minutes without a verdict, so the proof
+                                                           has not been seen to fail on a bad input
 part.  scratch ring 3 and scratch ring 1 rotate    open    ``scratch_result_ring3`` and
        enables stuck on                                    ``scratch_operand_ring1`` do not close: pdr
                                                            gives no verdict within 20 minutes, and

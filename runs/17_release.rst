@@ -111,3 +111,16 @@ level      mode         ss                ff
 flat       func         +0.122 / +0.380   +4.712 / +0.048
 flat       shift        +1.413 / +0.380   +9.587 / +0.048
 =========  ===========  ================  ================
+
+Formal runs
+-----------
+
+At ``8926ce8``, whose proofs the release commit keeps, ``formal/run.sh
+rotor_engine`` gave every expected result for its 7 proofs and their bad
+cases in 3 minutes. On the partition, ``bar_group_control``,
+``drive_advance_helpers``, ``drive_advance``, ``drive_advance_bad``,
+``current_ring1_helpers`` and ``current_ring1`` gave theirs in 23 minutes,
+and the coupling count tasks in 23 seconds. ``current_ring1_bad`` timed out
+after 1,202 seconds without a verdict, which the runner counts as a miss, so
+the current ring's proof stays open with the two scratch rings, which were
+not run again.

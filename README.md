@@ -34,7 +34,7 @@ Closed: specification, model, RTL of both levels, testbench, constraints, both l
 
 Open:
 
-- Three partition mutants, the ring rotate enables stuck on, are not settled. The current ring's proof passes, but its bad case gave no verdict in 8 minutes, and the two scratch ring proofs do not close. The coupling count proof rests on each step start finding the partition idle, which is not proved (`doc/specification.rst`, Testbench and mutants). `formal/run.sh bar_group` exits non-zero for these.
+- Three partition mutants, the ring rotate enables stuck on, are not settled. The current ring's proof passes, but its bad case timed out after 20 minutes without a verdict, and the two scratch ring proofs do not close. The coupling count proof rests on each step start finding the partition idle, which is not proved (`doc/specification.rst`, Testbench and mutants). `formal/run.sh bar_group` exits non-zero for these.
 - SRAM timing at the slow and fast corners rests on the kit's typical-only views and is an estimate. With the SRAM arcs scaled as the standard cells scale (2.19 at ss, 0.41 at ff), every SRAM path still meets, and the SRAMs may take up to 3.17 ns from clock to output and 9.28 ns of setup at ss, and 0.131 ns of hold at ff (`runs/15_sram_budget.rst`, `make sram-budget`). The kit's other OpenRAM view gives 5.92 ns or more from clock to output at 100 C, which would fail every read port by 0.66 to 2.74 ns, so the memory's owner must confirm the slow-corner access time. This is the release's main risk.
 - The flow's functional SDC gives the SRAM hold checks an early derate of 1.10, which loosens their negative hold times by 6 ps. Sign-off, flat timing and the hand-off SDC read `constraints/rotor_engine_sram_hold.sdc` after it and use the views' own hold times. A derate of 0.90, which would tighten them, fails sign-off's constraint check, which counts any early check derate below one as relief. The flow's SDC keeps 1.10 so that the layout of release 1.0 is rebuilt unchanged.
 - The SRAM read capture registers are placed up to 974 um from the `dout` pins, and the longest read-back path spends 2.75 ns in repeaters. The read paths still keep 2.877 ns at ss.
