@@ -115,9 +115,11 @@ flat       shift        +1.413 / +0.380   +9.587 / +0.048
 Formal runs
 -----------
 
-At ``8926ce8``, whose proofs the release commit keeps, ``formal/run.sh
-rotor_engine`` gave every expected result for its 7 proofs and their bad
-cases in 3 minutes. On the partition, ``bar_group_control``,
+At ``60d5fff``, ``formal/run.sh rotor_engine`` gave every expected result
+for its 7 proofs and their bad cases in 3 minutes. ``8926ce8`` changed only
+how the runners read a missing status and when the partition's mutated copies
+are written, and at that commit, whose proofs the release commit keeps, on
+the partition ``bar_group_control``,
 ``drive_advance_helpers``, ``drive_advance``, ``drive_advance_bad``,
 ``current_ring1_helpers`` and ``current_ring1`` gave theirs in 23 minutes,
 and the coupling count tasks in 23 seconds. ``current_ring1_bad`` timed out
