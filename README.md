@@ -26,11 +26,11 @@ Release 1.0.1 keeps the layout of release 1.0 and adds what chip integration ask
 | cells, utilization | | partition 26,691 at 57.8%, top 43,244 at 66.6% | 34, 35 |
 | power at tt, workload | | partition 19.9 mW; top 171.4 mW with its macros | 34, 35 |
 | mutants caught | 85%, control 70% | partition 29 of 30, control 16 of 20; top 29 of 30, control 17 of 20 (`343a66e`) | 34, 35 |
-| mutant survivors settled (own) | | 7 of 10 proved equivalent (`formal/`), 3 ring enables open | |
+| release 1.0's 10 mutant survivors (own) | | 1 caught by a new case, 5 proved equivalent, 1 proved with a stated gap (`formal/`), 3 ring enables open | 34, 35 |
 
 The worst path of each check and level, with its ten worst endpoints, is in `runs/worst_paths_*.txt` (`make worst-paths`), and the specification's margin section says what limits each. `runs/signoff.csv` holds the figures of runs 32 and 33, written by `signoff run --record`, which runs 34 and 35 match.
 
-Closed: specification, model, RTL of both levels, testbench, constraints, both levels to GDS with their repair rounds, sign-off at both levels, gate-level simulation, the scan chains, the hand-off views (`make handoff`), the integration notes, every own script (chains, clock balance, flat timing, scan flush, four-state reset, layout and floorplan checks, analog supply LVS, worst paths, SRAM budget), the factor-bit mutants (caught with a margin of 163 to 191 DAC words), seven survivors proved by formal runs, content keys for every flow stage (`runs/16_stage_keys.rst`), and the release record. The pending list is empty.
+Closed: specification, model, RTL of both levels, testbench, constraints, both levels to GDS with their repair rounds, sign-off at both levels, gate-level simulation, the scan chains, the hand-off views (`make handoff`), the integration notes, every own script (chains, clock balance, flat timing, scan flush, four-state reset, layout and floorplan checks, analog supply LVS, worst paths, SRAM budget), the factor-bit mutants (caught with a margin of 163 to 191 DAC words), five survivors proved equivalent by formal runs and a sixth with a stated gap, content keys for every flow stage (`runs/16_stage_keys.rst`), and the release record. The pending list is empty.
 
 Open:
 
