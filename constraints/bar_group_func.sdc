@@ -23,7 +23,7 @@ source /opt/signoff/sdc.tcl
 set clk_arrival [at_mean_arrival clk]
 
 # Port budgets from the top floorplan
-# Every port is on the west edge, which faces the spine (250 um wide). At the slow corner a
+# Every port is on the west edge, which faces the spine (530 um wide). At the slow corner a
 # register gives about 0.5 ns clock-to-output and a buffered met2/met3 wire about 1 ns per mm.
 #
 #   port group              far end at the top                         top path   budget
