@@ -69,6 +69,7 @@ set_false_path -hold -from [get_ports {rst_n host_rst_n}]
 
 # Crossings between clk and host_clk
 # Only Gray pointers, one-bit side flags and FIFO words held stable by those pointers cross, each into sync_cell or behind it.
+# Each side's synchronized reset also clears the other side's flag synchronizer, whose input is then low.
 # Bound every crossing to one clk period without clock latency, and drop its hold check.
 set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks host_clk]
 set_max_delay 13.333 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks clk]

@@ -17,7 +17,7 @@ module config_parser #(
   output logic        cmd_stop,
   input  logic        running,
   input  logic        idle,
-  input  logic        step_start,
+  input  logic        step_start_next,
   input  logic        overrun,
   input  logic [7:0]  step_cycles_last,
   input  logic [7:0]  step_cycles_max,
@@ -277,7 +277,9 @@ module config_parser #(
   assign shadow_restore   = shadow_dirty && packet_failed;
   assign parameter_write  = data_word && write_allowed && packet_type == TYPE_WRITE_PARAMS;
   assign parameter_accept = checksum_word && final_status == STATUS_OK && packet_type == TYPE_WRITE_PARAMS;
-  assign parameter_apply  = param_pending && (step_start || idle);
+
+  // Load the set at the edge that raises step_start, so that the step reads it from its first cycle
+  assign parameter_apply = (param_pending || parameter_accept) && (step_start_next || idle);
 
   // Local read words
   logic [17:0] active_word;
@@ -546,10 +548,10 @@ module config_parser #(
       end else if (shadow_restore || parameter_accept) begin
         shadow_dirty <= 1'b0;
       end
-      if (parameter_accept) begin
-        param_pending <= 1'b1;
-      end else if (parameter_apply) begin
+      if (parameter_apply) begin
         param_pending <= 1'b0;
+      end else if (parameter_accept) begin
+        param_pending <= 1'b1;
       end
     end
   end

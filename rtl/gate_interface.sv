@@ -7,6 +7,7 @@ module gate_interface (
   input  logic        cmd_stop,
   input  logic        idle,
   input  logic        step_start,
+  input  logic        step_start_next,
   input  logic [14:0] gate_range,
   output logic [15:0] control,
   input  logic [47:0] timestamp,
@@ -22,14 +23,15 @@ module gate_interface (
   logic [1:0]  started;
   logic [47:0] timestamp_capture;
 
-  // Arm with RUN and drive the macro inputs from registers only
-  // The sequencer starts the first step in the cycle after RUN, so the macro counts from step
-  // cycle 0 and each window of GATE_RANGE cycles closes at the edge that starts the next step.
+  // Arm with the run's first step and drive the macro inputs from registers only
+  // The arm rises at the edge that starts the first step, which waits for a step still running
+  // after a STOP, so the macro counts from step cycle 0 and each window of GATE_RANGE cycles
+  // closes at the edge that starts the next step.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       control <= 16'd0;
     end else begin
-      control <= {!cmd_stop && (arm || cmd_run), gate_range};
+      control <= {!cmd_stop && (arm || step_start_next), gate_range};
     end
   end
 

@@ -26,6 +26,7 @@ module host_link (
   logic main_active_at_host;
   logic host_side_enable;
   logic main_side_enable;
+  logic flag_rst_n;
 
   // Raise each side's flag after its reset
   always_ff @(posedge host_clk or negedge host_rst_n) begin
@@ -45,16 +46,21 @@ module host_link (
   end
 
   // Cross the flags
+  // Either reset clears both copies at once, so that a side stops in the same cycle as the other
+  // side enters reset. A flag rises only after its own side's release, so each release still
+  // crosses through both stages.
+  assign flag_rst_n = host_rst_n && rst_n;
+
   sync_cell #(.WIDTH(1), .STAGES(2)) u_host_active_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (flag_rst_n),
     .d     (host_active),
     .q     (host_active_at_main)
   );
 
   sync_cell #(.WIDTH(1), .STAGES(2)) u_main_active_sync (
     .clk   (host_clk),
-    .rst_n (host_rst_n),
+    .rst_n (flag_rst_n),
     .d     (main_active),
     .q     (main_active_at_host)
   );

@@ -73,6 +73,7 @@ module rotor_engine (
 
   // Step sequence
   logic        step_start;
+  logic        step_start_next;
   logic        running;
   logic        idle;
   logic        overrun;
@@ -197,7 +198,7 @@ module rotor_engine (
     .cmd_stop          (cmd_stop),
     .running           (running),
     .idle              (idle),
-    .step_start        (step_start),
+    .step_start_next   (step_start_next),
     .overrun           (overrun),
     .step_cycles_last  (step_cycles_last),
     .step_cycles_max   (step_cycles_max),
@@ -238,6 +239,7 @@ module rotor_engine (
     .step_period      (param_step_period),
     .step_done        (dac_valid),
     .step_start       (step_start),
+    .step_start_next  (step_start_next),
     .running          (running),
     .idle             (idle),
     .overrun          (overrun),
@@ -254,17 +256,18 @@ module rotor_engine (
   );
 
   gate_interface u_gate_interface (
-    .clk          (clk),
-    .rst_n        (main_rst_n),
-    .cmd_run      (cmd_run),
-    .cmd_stop     (cmd_stop),
-    .idle         (idle),
-    .step_start   (step_start),
-    .gate_range   (param_gate_range),
-    .control      (gate_control),
-    .timestamp    (gate_timestamp[47:0]),
-    .counts_valid (counts_valid),
-    .on_counts    (on_counts)
+    .clk             (clk),
+    .rst_n           (main_rst_n),
+    .cmd_run         (cmd_run),
+    .cmd_stop        (cmd_stop),
+    .idle            (idle),
+    .step_start      (step_start),
+    .step_start_next (step_start_next),
+    .gate_range      (param_gate_range),
+    .control         (gate_control),
+    .timestamp       (gate_timestamp[47:0]),
+    .counts_valid    (counts_valid),
+    .on_counts       (on_counts)
   );
 
   volt_seconds u_volt_seconds (

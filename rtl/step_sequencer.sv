@@ -8,6 +8,7 @@ module step_sequencer (
   input  logic [7:0]  step_period,
   input  logic        step_done,
   output logic        step_start,
+  output logic        step_start_next,
   output logic        running,
   output logic        idle,
   output logic        overrun,
@@ -45,6 +46,8 @@ module step_sequencer (
 
   // Start only when the previous step has finished
   assign start_next = running_next && due_next && !in_step_next;
+
+  assign step_start_next = start_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

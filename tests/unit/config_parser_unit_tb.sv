@@ -39,6 +39,7 @@ module config_parser_unit_tb;
   logic        running;
   logic        idle;
   logic        step_start;
+  logic        step_start_next;
   logic        step_done;
   logic        overrun;
   logic [7:0]  step_cycles_last;
@@ -81,6 +82,7 @@ module config_parser_unit_tb;
     .step_period      (param_step_period),
     .step_done        (step_done),
     .step_start       (step_start),
+    .step_start_next  (step_start_next),
     .running          (running),
     .idle             (idle),
     .overrun          (overrun),
@@ -282,7 +284,7 @@ module config_parser_unit_tb;
       fail("parameters changed outside a step start or idle cycle");
     end
     previous_outputs     = now;
-    previous_apply_cycle = rst_n && param_pending && (step_start || idle);
+    previous_apply_cycle = rst_n && (param_pending || dut.parameter_accept) && (step_start_next || idle);
   end
 
   // Host model state
@@ -850,6 +852,32 @@ module config_parser_unit_tb;
     wait_reply(reply);
     check_reply(packet, reply, OK, 0);
     wait_applied();
+
+    // End a parameter packet in the cycle before a step start
+    packet = make_packet(WRITE_PARAMS, 4'd0, with_start(0, random_words(1)));
+    shadow_model[0] = packet[2][17:0];
+    committed_sets.push_back(shadow_model);
+    wait_for_start();
+    send_word(packet[0], 0);
+    send_word(packet[1], 0);
+    send_word(packet[2], 0);
+    wait_cycles(146);
+    rx_valid = 1'b1;
+    rx_data  = packet[3];
+    if (!(rx_ready && step_start_next)) begin
+      fail("checksum word missed the cycle before the step start");
+    end
+    next_cycle();
+    rx_valid = 1'b0;
+    if (!step_start || param_pending) begin
+      fail("set from the cycle before a step start waits beyond that start");
+    end
+    next_cycle();
+    if (committed_sets.size() != 0) begin
+      fail("set from the cycle before a step start did not take effect at that start");
+    end
+    wait_reply(reply);
+    check_reply(packet, reply, OK, 0);
 
     // Send two parameter packets back to back
     ready_percent = 30;

@@ -12,6 +12,7 @@ module step_sequencer_unit_tb;
   logic [7:0]  step_period = 8'd150;
   logic        step_done;
   logic        step_start;
+  logic        step_start_next;
   logic        running;
   logic        idle;
   logic        overrun;
@@ -32,6 +33,7 @@ module step_sequencer_unit_tb;
   int cycle = 0;
   int errors = 0;
   int starts_seen = 0;
+  logic start_foretold = 1'b0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -95,6 +97,7 @@ module step_sequencer_unit_tb;
       expected_running = 1'b0;
       expected_overrun = 1'b0;
       check_done_next  = 1'b0;
+      start_foretold   = 1'b0;
     end else begin
       // Check the figures one cycle after a done
       if (check_done_next) begin
@@ -117,6 +120,12 @@ module step_sequencer_unit_tb;
       if (idle != (!expected_running && !model_active && !step_start)) begin
         fail($sformatf("idle %0b with running %0b and step %0b", idle, expected_running, model_active));
       end
+
+      // Check that step_start_next foretells step_start
+      if (step_start != start_foretold) begin
+        fail($sformatf("step_start %0b after step_start_next %0b", step_start, start_foretold));
+      end
+      start_foretold = step_start_next;
 
       // Check each start against the rules
       if (step_start) begin
