@@ -69,8 +69,10 @@ asynchronous active-low inputs. Hold each low for at least eight cycles of the
 slower clock, which is 128 ns in functional mode and 320 ns in shift mode.
 After a main reset, wait at least 1,024 ``clk`` cycles before the first
 packet, because the parser discards words until the link has been quiet that
-long. The interface document gives the packet format and the start-up
-sequence of tables, factors, parameters and RUN.
+long. The interface document gives the packet format. To start the engine,
+write the tables, the factors and, where needed, the speed and angle while it
+is idle (WRITE_TABLE, WRITE_FACTORS, WRITE_STATE), then the run-time
+parameters (WRITE_PARAMS), and send RUN last.
 
 Port budgets
 ------------

@@ -35,12 +35,12 @@ port                  dir   width  clock       edge    meaning
 ``VDDA``, ``VSSA``    pwr                      south   macro analog supply only
 ====================  ====  =====  ==========  ======  ===========================================
 
+The host may lower ``host_in_valid`` before its word is taken.
+
 Scan chains by bit: bits 2q and 2q+1 are the two chains of ``u_bar_group``\ q,
 bits 8 to 10 the top's ``clk`` chains and bit 11 its ``host_clk`` chain.
-``host_in_ready`` and ``host_out_valid`` are low while the host domain is in
-reset. After a main reset alone they fall within three ``host_clk`` cycles,
-once the main side's flag has crossed, and stay low until both sides are out
-of reset. A word taken in those cycles is discarded with the FIFO's contents. ``dac_valid`` is low during and after a main reset until the first
+``host_in_ready`` and ``host_out_valid`` are low while either domain is in
+reset. ``dac_valid`` is low during and after a main reset until the first
 step's DAC word.
 
 DAC word
@@ -83,7 +83,8 @@ port                 dir   width  meaning
 
 The coupling and stator words of step n arrive after its ``step_start`` and
 before the step's phase D needs them. If they arrive later, the sweep waits.
-A ``step_start`` while a step is in progress is ignored. Factor writes are
+A ``step_start`` while a step is in progress is ignored. One in the
+``flux_valid`` cycle starts the next step. Factor writes are
 taken only while no step is in progress. The top never sends one otherwise.
 
 Factor addresses for segment k are 16k + i. A 2x2 block is stored row by
@@ -98,6 +99,9 @@ address         factor
 16k + 12 to 15  ``NU_k``
 16S, 16S + 1    ``C[0]``, ``C[1]``
 ==============  ==================
+
+Writes to the zero positions (A and NU of segment S-1, NL of segment 0) and
+to other addresses are ignored.
 
 Gate-capture macro
 ------------------
@@ -137,9 +141,10 @@ At the slow corner the clock-to-output is 8.7 ns and the setup time 8.7 ns,
 65% of the period each. The typical and fast views give a minimum
 clock-to-output and hold time, as the Liberty files state.
 
-The top arms the macro while the engine runs and sets W from ``GATE_RANGE``.
-The macro's windows are aligned with the steps, so the timestamp word
-latched at a step start holds the window that ended in the cycle before it.
+The top arms the macro from the edge that starts a run's first step until
+a STOP, and sets W from ``GATE_RANGE``. The macro's windows are aligned with
+the steps, so the timestamp word latched at a step start counts the gates of
+the W cycles before the step-start cycle.
 
 Packets
 -------
@@ -173,13 +178,15 @@ type  name             target    payload                                    when
 0x4   RUN              0         none                                       any time
 0x5   STOP             0         none                                       any time
 0x6   READ             0 to 9    start address, count (1 to 64)             any time
-0x8   WRITE_STATE      9         start address (6 or 7), then values        idle only
+0x8   WRITE_STATE      9         start address (6 or 7), then 1 to 63       idle only
+                                 values
 ====  ===============  ========  =========================================  ===============
 
 Table targets 0 to 3 are the coupling RAMs of quadrants 0 to 3 (512 words),
 4 the saturation RAM and 5 the slotting RAM (256 words each). A table word is
 written whole. A factor word takes bits [17:0] of the payload word, a
-parameter bits [17:0] and a state word all 32 bits.
+parameter bits [17:0] and a state word all 32 bits. A factor target holds
+66 words (16 S + 2).
 
 Read targets:
 
@@ -193,6 +200,9 @@ target  words                   contents
 8       4                       status words
 9       8                       engine state
 ======  ======================  ===================================================
+
+The words of a READ are read one by one as the reply is sent, not as one
+snapshot.
 
 Replies
 ~~~~~~~
@@ -208,8 +218,12 @@ status  name       cause
 1       CHECKSUM   the sum of the packet was not zero
 2       LENGTH     length above 64, or wrong for the type, or a READ count
                    of 0 or above 64
-3       ADDRESS    unknown type or target, or an address beyond the depth
-4       TIMEOUT    no word for 1,024 clk cycles inside a packet
+3       ADDRESS    unknown type or target, an address beyond the depth, or
+                   a WRITE_STATE that starts below address 6. A write that
+                   runs beyond the depth writes none of its words.
+4       TIMEOUT    no word for 1,024 clk cycles inside a packet, unless the
+                   words received already show LENGTH or ADDRESS, which is
+                   then reported
 5       BUSY       a write that needs an idle engine, while running with
                    no STOP
 ======  =========  ======================================================
@@ -242,7 +256,8 @@ address  name             reset  scale  meaning
 16       ``STEP_PERIOD``  150           step interval, cycles (bits [7:0], 0 means 256)
 =======  ===============  =====  =====  ===============================================
 
-A value other than 150 in ``STEP_PERIOD`` or ``GATE_RANGE`` is for test only.
+A value other than 150 in ``STEP_PERIOD`` or ``GATE_RANGE`` is for test only,
+and the gate windows are then not aligned with the steps.
 
 Status words
 ~~~~~~~~~~~~
@@ -252,10 +267,11 @@ word  bits       field
 ====  =========  ==========================================================
 0     [0]        running (RUN taken, no STOP since)
 0     [1]        idle (not running and no step in progress)
-0     [2]        overrun, sticky, cleared by a main reset or a RUN
+0     [2]        overrun, sticky, cleared by a main reset or a RUN while not
+                 running
 0     [3]        parameter set waiting for the next step start
 1     [7:0]      step_cycles of the last step
-1     [15:8]     largest step_cycles since the last RUN
+1     [15:8]     largest step_cycles since the last RUN while not running
 2     [31:0]     steps completed since the last main reset
 3     [31:0]     packets answered with a nonzero status, modulo 2^32
 ====  =========  ==========================================================

@@ -217,7 +217,8 @@ X        flux products                     7              7
 The busy time is 28 S cycles, 112 at S = 4, 140 at S = 5 and 168 at S = 6. Phase D waits for the stator word and for the coupling word of the
 bar it serves, so a late word stalls the sweep without changing any result.
 The partition asserts ``flux_valid`` once all seven bars are updated and the
-flux is summed.
+flux is summed. ``flux_valid`` comes 28 S + 6 cycles after ``step_start`` when
+no word is late.
 
 Segment count
 ~~~~~~~~~~~~~
@@ -328,7 +329,9 @@ every ``STEP_PERIOD`` cycles (150 by default). If the previous step is not
 done when the next start is due, the start is held until it is done and the
 sticky overrun bit of the status word is set. A step is done when the four
 partitions have returned their flux, the speed and angle are updated and the
-DAC word has been issued.
+DAC word has been issued. After RUN the first step starts two cycles after the
+parser takes RUN's checksum word, or in the cycle after the DAC word of a step
+still in progress.
 
 The step-start cycle is cycle 0 of the step. The table gives the order of work
 at S = 4. The exact cycle of each event is fixed by the RTL and appears in
@@ -356,7 +359,9 @@ Host link and packets
 
 The host link carries 32-bit words on ``host_clk`` with a valid/ready
 handshake in each direction. Each direction has an asynchronous FIFO of eight
-words with Gray-coded pointers. The packet format, the types and the replies
+words with Gray-coded pointers. A word reaches the parser three or four
+``clk`` cycles after its transfer at ``host_in``, or later while the parser is
+held. The packet format, the types and the replies
 are given in the interface document. The rules of operation are:
 
 * Every packet gets exactly one reply, in the order of the requests, unless
@@ -369,16 +374,17 @@ are given in the interface document. The rules of operation are:
   arrives after a STOP whose step is still running waits until the step is
   done. A write that arrives while the engine runs with no STOP is consumed,
   discarded and answered with status BUSY.
-* Table and factor words are written as they arrive. A checksum error is
+* Table, factor and state words are written as they arrive. A checksum error is
   found only at the end of the packet, so the host must send such a packet
   again.
 * Run-time parameters are double-buffered. A parameter packet writes a
   shadow set. Once its checksum passes, the whole set takes effect at the
-  next step start, or at once while the engine is not running. A checksum
+  next step start, or at once while the engine is idle. A checksum
   error, a time-out or a host reset restores the shadow set from the active
   set, so a partial set never takes effect.
-* A packet in progress is aborted with status TIMEOUT when no word arrives for
-  1,024 ``clk`` cycles. A truncated packet is answered this way.
+* A packet in progress is aborted when no word arrives for 1,024 ``clk``
+  cycles, with status TIMEOUT unless the words received already show LENGTH
+  or ADDRESS, which is then reported. A truncated packet is answered this way.
 * After a main reset the parser discards every word until the link has been
   quiet for 1,024 ``clk`` cycles, so the rest of a packet cut by the reset is
   never taken for a header. A host must therefore wait at least 1,024
@@ -393,13 +399,15 @@ asynchronously and releases after two clock edges. In scan mode the raw
 reset port drives the flops directly. A partition's ``rst_n`` comes from the
 top's synchronized main reset.
 
-A reset never clears flops of the other domain asynchronously. Each side of
-the host link has a flag that is low while its own domain is in reset. The
-flag crosses to the other side through a two-stage synchronizer, and a side
-whose own flag or synchronized peer flag is low clears its FIFO pointers
-synchronously and takes no transfers. The Gray pointers cross through three
-stages, so a side always sees the peer's flag fall no later than any pointer
-change that the reset causes.
+Each side of the host link has a flag that is low while its own domain is in
+reset. The flag crosses to the other side through a two-stage synchronizer,
+and a side whose own flag or synchronized peer flag is low clears its FIFO
+pointers synchronously and takes no transfers. Either synchronized reset
+clears both flag synchronizers asynchronously, so both sides stop as soon as
+one domain enters reset. These are the only flops that a reset of the other
+domain clears. A flag rises only after its own domain's release, so each
+release still reaches the other side through both stages. A side therefore
+sees the peer's flag fall before any pointer change that the reset causes.
 
 =====================  ===================================================
 event                  outcome
@@ -415,7 +423,8 @@ event                  outcome
                        until the link has been quiet for 1,024 cycles.
 ``host_rst_n`` alone   Both FIFOs are emptied, the packet being received is
                        aborted without a reply, and a shadow parameter set
-                       is discarded. The engine keeps stepping.
+                       that has not passed its checksum is discarded. The
+                       engine keeps stepping.
 both together          Both outcomes above.
 =====================  ===================================================
 
@@ -557,8 +566,9 @@ port group                  far end at the top                    top path    bu
 
 The budgets are input and output delays counted from the mean clock arrival
 at the partition's registers, so the partition keeps the rest of the period,
-less 0.4 ns of uncertainty. In shift mode they are 16 ns for the scan inputs
-and 19 ns for the outputs of a 40 ns period.
+less 0.4 ns of uncertainty. In shift mode the partition's constraints give
+19 ns of a 40 ns period to the scan ports in both directions and 16 ns to
+every other port.
 
 Flat timing of the release build (partition run 32 inside top run 33, both
 netlists with their extracted parasitics) measured these worst slacks on the
@@ -573,7 +583,8 @@ do not see that spread. The top, timed through the partition's view, read
 hold at the coupling inputs up to 57 ps better than flat timing did (run 27:
 +0.051 against -0.006 ns), so the top's third repair round puts a delay cell
 on each partition input whose hold slack at the top lies within 0.06 ns of
-the flow's margin and whose setup slack exceeds 10 ns (22 inputs).
+the flow's margin and whose setup slack exceeds 1.0 ns, a ``buf_1`` below
+3.0 ns of setup slack and a ``dlygate4sd1_1`` above (22 inputs).
 
 Clocking and margins
 --------------------
