@@ -59,6 +59,11 @@ from = ["rst_n", "host_rst_n"]
 reason = "asynchronous reset ports, each released through its own reset_sync"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_reset_sync_main/release_stage[1]", "u_reset_sync_host/release_stage[1]"]
+reason = "each domain's synchronized reset also clears the other domain's flag synchronizer, so that the host link stops at once, and the same reset holds that synchronizer's input flag low when it releases"
+
+[[crossing]]
 scheme = "other"
 modes = ["shift"]
 from = ["rst_n", "host_rst_n"]
