@@ -18,7 +18,8 @@ SPEED_SCALE = 2 ** 28
 
 
 class Scenario:
-    def __init__(self, name, gates, parameters, factor_words, tables, state=None, partition=None):
+    def __init__(self, name, gates, parameters, factor_words, tables, state=None, partition=None,
+                 requests=None):
         self.name = name
         self.gates = gates
         self.parameters = parameters
@@ -26,6 +27,7 @@ class Scenario:
         self.tables = tables
         self.state = state
         self.partition = partition
+        self.requests = requests or {}
 
 
 # Tables, factors and parameters of a machine
@@ -103,6 +105,8 @@ def scenarios():
     result.append(nu0_scenario(tables, parameters))
     result.append(nl1_scenario(tables, parameters))
     result.append(a0_scenario(tables, parameters))
+    result.append(friction_scenario())
+    result.append(restart_scenario(tables, factor_words, parameters))
     return result
 
 
@@ -338,6 +342,37 @@ def a0_scenario(tables, parameters):
     return single_partition_scenario("a0", 300, tables, parameters, entries)
 
 
+# Friction raised while running, on a rotor that carries no current
+# The stator gains are zero, so the torque is zero and only friction slows the rotor. The new
+# value must take effect whole at the start of step 6, and only the speed word shows the step
+# in which it did.
+def friction_scenario():
+    parameters = with_changes(rotor_model.PARAMETER_RESET, {"INV_J": 131071, "FRICTION": 1558})
+    return Scenario(
+        "friction", [(IDLE_COUNT,) * 3] * 8, parameters, [], [],
+        state=(0x1A2B3C4D, 0),
+        requests={6: [(packets.WRITE_PARAMS, 0, [rotor_model.FRICTION, 42902])]},
+    )
+
+
+# Windows of a run started again while its last step still runs
+# STOP and RUN arrive inside step 5, so step 6 starts a new run from the state the first one
+# left. The gains are high and the counts change in every window, so a window that is not
+# aligned with the new run's steps changes its DAC words.
+RESTART_COUNTS = ((120, 60, 45), (45, 120, 60), (60, 45, 120), (100, 90, 30), (30, 100, 90),
+                  (90, 30, 100), (130, 20, 75), (75, 130, 20))
+
+
+def restart_scenario(tables, factor_words, parameters):
+    gates = [(IDLE_COUNT,) * 3] * 2 + [RESTART_COUNTS[n % len(RESTART_COUNTS)] for n in range(14)]
+    return Scenario(
+        "restart", gates,
+        with_changes(parameters, {"VA": 120000, "VB": 120000, "G00": 60000, "G11": 60000}),
+        factor_words, tables,
+        requests={6: [(packets.STOP, 0, []), (packets.RUN, 0, [])]},
+    )
+
+
 def configuration(scenario):
     writer = packets.PacketWriter()
     for target, words in enumerate(scenario.tables):
@@ -360,6 +395,17 @@ def write_hex(path, words, digits):
             handle.write(f"{word:0{digits}x}\n")
 
 
+# Packets sent while running, tagged on from the configuration, by the step they take effect at
+def requests(scenario, writer):
+    result = {}
+    tag = writer.tag
+    for step, items in sorted(scenario.requests.items()):
+        for kind, target, payload in items:
+            result.setdefault(step, []).append(packets.packet(kind, target, payload, tag))
+            tag = (tag + 1) & 0xFF
+    return result
+
+
 def generate(scenario, folder):
     writer = configuration(scenario)
     engine = rotor_model.RotorEngine()
@@ -369,7 +415,8 @@ def generate(scenario, folder):
             raise RuntimeError(f"{scenario.name}: configuration packet refused: {reply[0]:08x}")
 
     rotor_model.clamp_counts.clear()
-    dac = rotor_model.run(engine, scenario.gates)
+    running = requests(scenario, writer)
+    dac = rotor_model.run(engine, scenario.gates, running)
     state = engine.state_words()
 
     gate_words = []
@@ -384,7 +431,14 @@ def generate(scenario, folder):
     write_hex(folder / f"{scenario.name}_gates.hex", gate_words, 12)
     write_hex(folder / f"{scenario.name}_dac.hex", dac, 16)
     write_hex(folder / f"{scenario.name}_state.hex", state, 8)
-    write_hex(folder / f"{scenario.name}_meta.hex", [len(scenario.gates), len(writer.words)], 8)
+    meta = [len(scenario.gates), len(writer.words)]
+
+    # List each request after the step that it takes effect at
+    if running:
+        events = [word for step, items in running.items() for packet in items for word in [step] + packet]
+        write_hex(folder / f"{scenario.name}_events.hex", events, 8)
+        meta.append(len(events))
+    write_hex(folder / f"{scenario.name}_meta.hex", meta, 8)
     return len(scenario.gates), len(writer.words), dict(rotor_model.clamp_counts)
 
 

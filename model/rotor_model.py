@@ -438,10 +438,18 @@ class RotorEngine:
 
 
 # Run the engine over a gate-count sequence; step 0 sees the cleared timestamp
-def run(engine, gates):
+# The packets of requests[n] take effect at the start of step n. A RUN among them starts a new
+# run after a STOP, so step n sees the cleared timestamp again.
+def run(engine, gates, requests=None):
     words = []
     latched = (0, 0, 0)
-    for counts in gates:
+    for n, counts in enumerate(gates):
+        for packet in (requests or {}).get(n, ()):
+            reply = engine.execute(packet)
+            if (reply[0] >> 16) & 0xF != STATUS_OK:
+                raise RuntimeError(f"request before step {n} refused: {reply[0]:08x}")
+            if (packet[0] >> 20) & 0xF == RUN:
+                latched = (0, 0, 0)
         words.append(engine.step(latched))
         latched = counts
     return words

@@ -222,7 +222,7 @@ def test_vectors_regenerate_identically(tmp_path):
         steps, words, clamps[scenario.name] = gen_vectors.generate(scenario, tmp_path)
         print(f"vectors: {scenario.name} regenerated, {steps} steps, {words} configuration words")
     names = sorted(path.name for path in tmp_path.iterdir())
-    assert len(names) == 60
+    assert len(names) == 72
     match, mismatch, errors = filecmp.cmpfiles(gen_vectors.CASES, tmp_path, names, shallow=False)
     assert mismatch == [] and errors == []
 
@@ -263,6 +263,41 @@ def scenario_engine(name):
     for words in gen_vectors.configuration(scenario).packets:
         engine.execute(words)
     return scenario, engine
+
+
+# Check a request takes effect at the start of its step, and that the case sees one step's delay
+def test_friction_request_takes_effect_at_its_step():
+    scenario, engine = scenario_engine("friction")
+    running = gen_vectors.requests(scenario, gen_vectors.configuration(scenario))
+    (step, request), = running.items()
+    rotor_model.run(engine, scenario.gates, running)
+
+    # Step by hand with the request one step later
+    _, late = scenario_engine("friction")
+    for n, counts in enumerate(scenario.gates):
+        if n == step + 1:
+            late.execute(request[0])
+        late.step((0, 0, 0))
+    print(f"friction: speed {engine.speed:#010x}, {late.speed:#010x} with the request one step late")
+    assert engine.parameters[rotor_model.FRICTION] == 42902
+    assert late.speed - engine.speed > 64
+
+
+# Check a RUN after a STOP clears the latched window, as two separate runs do
+def test_restart_clears_the_window():
+    scenario, engine = scenario_engine("restart")
+    running = gen_vectors.requests(scenario, gen_vectors.configuration(scenario))
+    (step, requests), = running.items()
+    combined = rotor_model.run(engine, scenario.gates, running)
+
+    _, split = scenario_engine("restart")
+    parts = rotor_model.run(split, scenario.gates[:step]) + rotor_model.run(split, scenario.gates[step:])
+    assert combined == parts
+    assert engine.state_words() == split.state_words()
+
+    # Check that a window carried across the restart would change the new run's words
+    _, carried = scenario_engine("restart")
+    assert rotor_model.run(carried, scenario.gates)[step + 1:] != combined[step + 1:]
 
 
 def test_reverse_drives_both_axes_negative():
