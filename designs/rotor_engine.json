@@ -73,7 +73,7 @@
       "+test=reset_main",
       "+test=reset_host",
       "+test=reset_min +seed=7",
-      "+test=packets",
+      "+test=packets_friction_start",
       "+test=stop_load",
       "+test=angle63_reverse_ladder_a0",
       "+test=overrun",

@@ -32,6 +32,7 @@ module rotor_engine_tb;
   localparam int RESET_NS = 128;
   localparam int MAXIMUM_STEPS = 1024;
   localparam int MAXIMUM_CONFIG_WORDS = 8192;
+  localparam int MAXIMUM_EVENT_WORDS = 256;
 
   // Clocks
   real    clk_period_ns = 13.333;
@@ -139,8 +140,10 @@ module rotor_engine_tb;
   string       test_name = "workload";
   int unsigned random_state = 32'h9E37_79B9;
   int          errors = 0;
-  logic [31:0] case_meta [2];
+  logic [31:0] case_meta [3];
   logic [31:0] config_words [MAXIMUM_CONFIG_WORDS];
+  logic [31:0] event_words [MAXIMUM_EVENT_WORDS];
+  int          case_event_words = 0;
   logic [63:0] dac_words [MAXIMUM_STEPS];
   logic [31:0] state_words [8];
   int          case_config_words = 0;
@@ -558,6 +561,7 @@ module rotor_engine_tb;
   task automatic load_case(input string name);
     string folder = "tests/cases/";
 
+    case_meta[2] = 32'd0;
     $readmemh({folder, name, "_meta.hex"}, case_meta);
     $readmemh({folder, name, "_config.hex"}, config_words);
     $readmemh({folder, name, "_gates.hex"}, gate_words);
@@ -565,8 +569,12 @@ module rotor_engine_tb;
     $readmemh({folder, name, "_state.hex"}, state_words);
     case_steps = int'(case_meta[0]);
     case_config_words = int'(case_meta[1]);
+    case_event_words = int'(case_meta[2]);
+    if (case_event_words > 0 && case_event_words <= MAXIMUM_EVENT_WORDS) begin
+      $readmemh({folder, name, "_events.hex"}, event_words);
+    end
     if (case_steps < 8 || case_steps > MAXIMUM_STEPS || case_config_words < 2
-        || case_config_words > MAXIMUM_CONFIG_WORDS) begin
+        || case_config_words > MAXIMUM_CONFIG_WORDS || case_event_words > MAXIMUM_EVENT_WORDS) begin
       fail($sformatf("case %s has %0d steps and %0d configuration words", name, case_steps, case_config_words));
       $display("BENCH FAIL: unusable vectors");
       $finish;
@@ -2040,6 +2048,132 @@ module rotor_engine_tb;
     run_unaligned_after_reset("a0");
   endtask
 
+  // Start a case from a main reset, with idle gate pulses and the checkers set back
+  task automatic reset_for_case(input string name);
+    note($sformatf("main reset, then case %s", name));
+    dac_expected = 1'b0;
+    dac_spacing = STEP_PERIOD;
+    dac_compare_before = 64'h7FFF_FFFF_FFFF_FFFF;
+    dac_compare_limit = MAXIMUM_STEPS;
+    gate_aligned_from = 64'h7FFF_FFFF_FFFF_FFFF;
+    expected_error_replies = 0;
+    main_reset_pulse(RESET_NS);
+    wait_quiet();
+    host.clear_receives();
+    dac_index = 0;
+    dac_compared = 0;
+    load_case(name);
+  endtask
+
+  // Take the step and the packet of one request of the case, and the position of the next
+  task automatic read_event(inout int position, output int step, output logic [31:0] words [$]);
+    int length = int'(event_words[position + 1][15:8]);
+
+    step = int'(event_words[position]);
+    words.delete();
+    for (int i = 0; i < length + 2; i++) begin
+      words.push_back(event_words[position + 1 + i]);
+    end
+    position += length + 3;
+    if (position > case_event_words) begin
+      fail($sformatf("request at step %0d runs past the %0d event words", step, case_event_words));
+    end
+  endtask
+
+  // Hand over one word so that its transfer falls on a chosen clk cycle, or the nearest one
+  // Five host_clk periods are six clk periods, so the cycle of a host_clk edge is that of the
+  // edge five before it plus six. A word queued just after an edge is taken two edges later.
+  task automatic send_word_at(input logic [31:0] word, input longint aim, input bit not_after);
+    longint edges [$];
+
+    while (!host.idle()) begin
+      @(posedge host_clk);
+    end
+    forever begin
+      @(posedge host_clk);
+      edges.push_back(cycle);
+      if (edges.size() > 5) begin
+        void'(edges.pop_front());
+      end
+      if (edges.size() == 5 && (not_after ? edges[2] + 6 > aim : edges[1] + 6 >= aim)) begin
+        break;
+      end
+    end
+    #1;
+    host.send_queue.push_back(word);
+  endtask
+
+  // Raise FRICTION while running, with the checksum inside the step before and in its last cycle
+  task automatic test_friction_start();
+    run_friction_request(-STEP_PERIOD + 2, 1'b1);
+    run_friction_request(-1, 1'b0);
+  endtask
+
+  // Run the friction case with its checksum aimed at an offset from the step start it takes effect at
+  // A word handed over in cycle c reaches the parser in cycle c + run_latency - 2, because RUN
+  // starts the first step two cycles after its checksum. Status bit 3 and the time of its reply
+  // then show from the ports which step the checksum fell in.
+  task automatic run_friction_request(input int offset, input bit waits);
+    logic [31:0] request [$];
+    int          position = 0;
+    int          step;
+    longint      aim;
+    longint      base;
+    longint      handed;
+    longint      parser_cycle;
+    longint      status_cycle;
+    logic [31:0] status;
+
+    reset_for_case("friction");
+    send_config();
+    start_run();
+    learn_step_timing(1'b0);
+    read_event(position, step, request);
+    aim = step_start(step) + offset - (run_latency - 2);
+    if (cycle + STEP_PERIOD > aim) begin
+      fail($sformatf("step timing learned too late to aim at cycle %0d", aim));
+    end
+
+    // Send the packet up to its checksum a step ahead
+    while (cycle < aim - STEP_PERIOD) begin
+      @(posedge clk);
+    end
+    for (int i = 0; i < request.size() - 1; i++) begin
+      host.send_queue.push_back(request[i]);
+    end
+    expect_reply(request[0][23:20], request[0][7:0], STATUS_OK, 0);
+    while (!host.idle()) begin
+      @(posedge host_clk);
+    end
+
+    // Hand over the checksum, with a read of status word 0 right behind it
+    base = host.sent_words;
+    send_word_at(request[$], aim, !waits);
+    payload = '{32'd0, 32'd1};
+    void'(queue_request(READ, 4'(TARGET_STATUS), STATUS_OK, 1));
+    wait (host.sent_words > base);
+    handed = host.last_sent_cycle;
+    parser_cycle = handed + run_latency - 2 - step_start(step - 1);
+    note($sformatf("FRICTION %0d sent for step %0d, checksum handed over in cycle %0d, at the parser in cycle %0d of step %0d (aimed at %0d)",
+                   signed18(request[2]), step, handed, parser_cycle, step - 1, STEP_PERIOD + offset));
+    collect_reply();
+    collect_reply();
+    status = reply_data.size() > 0 ? reply_data[0] : 32'hx;
+    status_cycle = reply_cycle;
+
+    // Check from the ports that the set waited inside step - 1, or took effect at the start of step
+    if (waits && (status[3] !== 1'b1 || status_cycle >= step_start(step))) begin
+      fail($sformatf("status word 0 is %h at cycle %0d, the set is not seen waiting inside step %0d",
+                     status, status_cycle, step - 1));
+    end
+    if (!waits && (status[3] !== 1'b0 || status_cycle >= step_start(step + 1))) begin
+      fail($sformatf("status word 0 is %h at cycle %0d, the set is not seen taken at the start of step %0d",
+                     status, status_cycle, step));
+    end
+
+    finish_vectors(1'b0);
+  endtask
+
   // Choose and run the test
   initial begin
     int unsigned seed = 1;
@@ -2064,6 +2198,11 @@ module rotor_engine_tb;
       "reset_min": test_reset_min();
       "packets": test_packets();
       "stop_load": test_stop_load();
+      "friction_start": test_friction_start();
+      "packets_friction_start": begin
+        test_packets();
+        test_friction_start();
+      end
       "angle63": run_case("angle63", 1'b0);
       "overrun": test_overrun();
       "saturation": begin
