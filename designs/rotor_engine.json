@@ -74,7 +74,7 @@
       "+test=reset_host",
       "+test=reset_min +seed=7",
       "+test=packets_friction_start",
-      "+test=stop_load",
+      "+test=stop_load_restart_windows",
       "+test=angle63_reverse_ladder_a0",
       "+test=overrun",
       "+test=saturation",

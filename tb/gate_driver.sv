@@ -11,9 +11,13 @@ module gate_driver #(
   input  logic [47:0] counts,
   input  logic        hold,
   input  logic [5:0]  hold_levels,
+  input  logic        scatter,
   output longint      step,
   output logic [5:0]  gate_in
 );
+
+  // Spread the on-cycles of a window by a stride coprime to its length
+  localparam int STRIDE = 77;
 
   longint position;
   int     window_cycle;
@@ -40,10 +44,20 @@ module gate_driver #(
     end
   end
 
-  // Drive one centred pulse per phase and window, or fixed levels
+  // Drive one centred pulse per phase and window, scattered on-cycles, or fixed levels
+  // Scattered upper gates change from cycle to cycle, so a window that is shifted against the
+  // steps counts differently, and they keep exactly the requested count in every aligned window.
   always @(negedge clk) begin
     if (hold) begin
       gate_in <= hold_levels;
+    end else if (scatter) begin
+      for (int p = 0; p < 3; p++) begin
+        automatic int on = (step < 0) ? WINDOW / 2 : int'(requested[p]);
+        automatic bit upper = (window_cycle * STRIDE + 50 * p) % WINDOW < on;
+
+        gate_in[2*p] <= upper;
+        gate_in[2*p+1] <= !upper;
+      end
     end else begin
       for (int p = 0; p < 3; p++) begin
         automatic int on = (step < 0) ? WINDOW / 2 : int'(requested[p]);

@@ -118,10 +118,12 @@ module rotor_engine_tb;
   logic [47:0] gate_words [MAXIMUM_STEPS];
   bit          gate_hold = 1'b0;
   logic [5:0]  gate_hold_levels = 6'b101010;
+  bit          gate_scatter = 1'b0;
+  int          gate_first = 0;
   int          case_steps = 0;
 
-  assign gate_counts = (gate_step >= 0 && gate_step < longint'(case_steps))
-                     ? gate_words[gate_step]
+  assign gate_counts = (gate_step >= 0 && gate_first + gate_step < longint'(case_steps))
+                     ? gate_words[gate_first + gate_step]
                      : {3{16'(IDLE_COUNT)}};
 
   gate_driver gates (
@@ -132,6 +134,7 @@ module rotor_engine_tb;
     .counts       (gate_counts),
     .hold         (gate_hold),
     .hold_levels  (gate_hold_levels),
+    .scatter      (gate_scatter),
     .step         (gate_step),
     .gate_in      (gate_in)
   );
@@ -2056,6 +2059,8 @@ module rotor_engine_tb;
     dac_compare_before = 64'h7FFF_FFFF_FFFF_FFFF;
     dac_compare_limit = MAXIMUM_STEPS;
     gate_aligned_from = 64'h7FFF_FFFF_FFFF_FFFF;
+    gate_first = 0;
+    gate_scatter = 1'b0;
     expected_error_replies = 0;
     main_reset_pulse(RESET_NS);
     wait_quiet();
@@ -2079,6 +2084,14 @@ module rotor_engine_tb;
       fail($sformatf("request at step %0d runs past the %0d event words", step, case_event_words));
     end
   endtask
+
+  // Queue a request packet of the case and expect its OK reply
+  function automatic void queue_packet(input logic [31:0] words [$]);
+    foreach (words[i]) begin
+      host.send_queue.push_back(words[i]);
+    end
+    expect_reply(words[0][23:20], words[0][7:0], STATUS_OK, 0);
+  endfunction
 
   // Hand over one word so that its transfer falls on a chosen clk cycle, or the nearest one
   // Five host_clk periods are six clk periods, so the cycle of a host_clk edge is that of the
@@ -2174,6 +2187,69 @@ module rotor_engine_tb;
     finish_vectors(1'b0);
   endtask
 
+  // STOP and RUN while the last step of a run still runs, then the new run's windows
+  // The new run's first step starts in the cycle after the last step's DAC word, and every
+  // window of the new run must end in the cycle before the step start that latches it.
+  task automatic test_restart_windows();
+    logic [31:0] stop_request [$];
+    logic [31:0] run_request [$];
+    int          position = 0;
+    int          step;
+    longint      last_start;
+    longint      new_start;
+    longint      base;
+    longint      handed;
+
+    reset_for_case("restart");
+    gate_scatter = 1'b1;
+    send_config();
+    start_run();
+    learn_step_timing(1'b1);
+    read_event(position, step, stop_request);
+    read_event(position, step, run_request);
+    last_start = step_start(step - 1);
+    new_start = last_start + step_cycles + 1;
+
+    // Drive the new run's windows from its first step once the last window of this run has closed
+    while (cycle <= last_start) begin
+      @(posedge clk);
+    end
+    gate_origin = new_start;
+    gate_aligned_from = new_start;
+    gate_first = step;
+
+    // Send STOP and RUN back to back, RUN's checksum aimed at cycle 85 of the last step
+    while (!host.idle() || cycle < last_start + 81 - run_latency) begin
+      @(posedge host_clk);
+    end
+    #1;
+    base = host.sent_words;
+    queue_packet(stop_request);
+    queue_packet(run_request);
+    wait (host.sent_words >= base + stop_request.size() + run_request.size());
+    handed = host.last_sent_cycle;
+    note($sformatf("STOP and RUN inside step %0d, RUN's checksum at the parser in cycle %0d of the step",
+                   step - 1, handed + run_latency - 2 - last_start));
+    collect_all();
+
+    // Count the new run from its first DAC word
+    while (dac_index < step && cycle < last_start + 2 * STEP_PERIOD) begin
+      @(posedge clk);
+    end
+    if (dac_index != step) begin
+      fail($sformatf("%0d DAC words before the new run, expected %0d", dac_index, step));
+    end
+    expect_steps(1'b1);
+    learn_run_origin();
+    if (dac_first_cycle - longint'(step_cycles) != new_start) begin
+      fail($sformatf("the new run's first step started in cycle %0d, not %0d after the last DAC word",
+                     dac_first_cycle - longint'(step_cycles), new_start));
+    end
+
+    finish_vectors(1'b0);
+    gate_scatter = 1'b0;
+  endtask
+
   // Choose and run the test
   initial begin
     int unsigned seed = 1;
@@ -2199,9 +2275,14 @@ module rotor_engine_tb;
       "packets": test_packets();
       "stop_load": test_stop_load();
       "friction_start": test_friction_start();
+      "restart_windows": test_restart_windows();
       "packets_friction_start": begin
         test_packets();
         test_friction_start();
+      end
+      "stop_load_restart_windows": begin
+        test_stop_load();
+        test_restart_windows();
       end
       "angle63": run_case("angle63", 1'b0);
       "overrun": test_overrun();
