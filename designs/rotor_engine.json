@@ -72,7 +72,7 @@
       "+test=config",
       "+test=reset_main",
       "+test=reset_host",
-      "+test=reset_min +seed=7",
+      "+test=reset_min_phases +seed=7",
       "+test=packets_friction_start",
       "+test=stop_load_restart_windows",
       "+test=angle63_reverse_ladder_a0",

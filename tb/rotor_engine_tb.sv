@@ -2250,6 +2250,111 @@ module rotor_engine_tb;
     gate_scatter = 1'b0;
   endtask
 
+  // Port state at each host_clk edge inside a reset
+  bit    reset_watch = 1'b0;
+  bit    reset_watch_main = 1'b0;
+  int    reset_edges = 0;
+  int    open_edges = 0;
+  int    first_open_edge = 0;
+  string first_open;
+  int    words_taken = 0;
+  int    replies_handed = 0;
+
+  always @(posedge host_clk) begin
+    if (reset_watch && (reset_watch_main ? !rst_n : !host_rst_n)) begin
+      reset_edges++;
+      if (host_in_ready !== 1'b0 || host_out_valid !== 1'b0) begin
+        if (open_edges == 0) begin
+          first_open_edge = reset_edges;
+          first_open = $sformatf("host_in_ready %b, host_out_valid %b", host_in_ready, host_out_valid);
+        end
+        open_edges++;
+      end
+      if (host_in_valid === 1'b1 && host_in_ready === 1'b1) begin
+        words_taken++;
+      end
+      if (host_out_valid === 1'b1 && host_out_ready === 1'b1) begin
+        replies_handed++;
+      end
+    end
+  end
+
+  // Shortest resets falling at eight phases of host_clk while words pass both ways
+  // The host port must be closed from the first host_clk edge after the reset falls.
+  task automatic test_reset_phases();
+    string kinds [2] = '{"main", "host"};
+    int    closed = 0;
+
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int phase = 0; phase < 8; phase++) begin
+        real delay = 0.5 + 2.0 * real'(phase);
+
+        // Hold a long reply in the outbound FIFO
+        host.hold_ready = 1'b1;
+        payload = '{32'd0, 32'd64};
+        void'(queue_request(READ, 4'd0, STATUS_OK, 64));
+        wait (host_out_valid === 1'b1);
+        wait_host(20);
+
+        // Take reply words and offer words that are no header, then reset inside the transfers
+        @(posedge host_clk);
+        #1;
+        host.hold_ready = 1'b0;
+        for (int i = 0; i < 6; i++) begin
+          host.send_queue.push_back(32'h0000_1000 + 32'(i));
+        end
+        wait_host(3);
+        #(delay);
+        if (host_in_valid !== 1'b1 || host_in_ready !== 1'b1 || host_out_valid !== 1'b1 || host_out_ready !== 1'b1) begin
+          fail($sformatf("words do not pass both ways when the %s reset falls", kinds[kind]));
+        end
+        reset_edges = 0;
+        open_edges = 0;
+        words_taken = 0;
+        replies_handed = 0;
+        reset_watch_main = kind == 0;
+        reset_watch = 1'b1;
+        if (kind == 0) begin
+          rst_n = 1'b0;
+        end else begin
+          host_rst_n = 1'b0;
+        end
+        #(RESET_NS - 20);
+        host_forgets();
+        #20;
+        reset_watch = 1'b0;
+        host.clear_receives();
+        rst_n = 1'b1;
+        host_rst_n = 1'b1;
+
+        // Access the link at once, as after every reset
+        void'(queue_first_access());
+        if (kind == 0) begin
+          forget_replies();
+          dac_expected = 1'b0;
+          expect_silence(300, "to a request inside the quiet time");
+          wait_quiet();
+          if (host.receive_queue.size() > 0) begin
+            fail($sformatf("reply %h to a request inside the quiet time", host.receive_queue[0]));
+            host.clear_receives();
+          end
+          reset_parameter_mirror();
+        end else begin
+          collect_reply();
+        end
+
+        if (open_edges > 0) begin
+          fail($sformatf("%s reset falling %0.1f ns after a host_clk edge: port open at %0d of %0d host_clk edges inside it, first at edge %0d (%s), %0d words taken, %0d reply words handed out",
+                         kinds[kind], delay, open_edges, reset_edges, first_open_edge, first_open, words_taken, replies_handed));
+        end else begin
+          closed++;
+        end
+      end
+      note($sformatf("%s reset: 8 phases of host_clk tried", kinds[kind]));
+    end
+    note($sformatf("port closed at every host_clk edge inside %0d of 16 resets of %0d ns", closed, RESET_NS));
+  endtask
+
   // Choose and run the test
   initial begin
     int unsigned seed = 1;
@@ -2274,8 +2379,13 @@ module rotor_engine_tb;
       "reset_min": test_reset_min();
       "packets": test_packets();
       "stop_load": test_stop_load();
+      "reset_phases": test_reset_phases();
       "friction_start": test_friction_start();
       "restart_windows": test_restart_windows();
+      "reset_min_phases": begin
+        test_reset_min();
+        test_reset_phases();
+      end
       "packets_friction_start": begin
         test_packets();
         test_friction_start();
