@@ -860,15 +860,46 @@ level             runs (``+test=``)
 ================  ==============================================================
 ``bar_group``     workload, reset_main, saturation, decay, vstep, angle63,
                   factors, nu0, nl1, a0
-``rotor_engine``  workload, config, reset_main, reset_host, reset_min (seed 7),
-                  packets, stop_load, angle63_reverse_ladder_a0, overrun,
-                  saturation, decay, vstep
+``rotor_engine``  workload, config, reset_main, reset_host, reset_min_phases
+                  (seed 7), packets_friction_start, stop_load_restart_windows,
+                  angle63_reverse_ladder_a0, overrun, saturation, decay, vstep
 ================  ==============================================================
 
 ``angle63_reverse_ladder_a0`` runs ``angle63``, ``reverse``, ``ladder`` and
 ``a0`` in turn, each after a main reset, because sign-off takes at most twelve
 runs. ``reverse`` is a negative-sequence volt-second step on a rotor held at
-its negative speed clamp, so both voltage axes go negative.
+its negative speed clamp, so both voltage axes go negative. In the same way
+``reset_min_phases`` runs ``reset_min`` and then ``reset_phases``,
+``packets_friction_start`` runs ``packets`` and then ``friction_start``, and
+``stop_load_restart_windows`` runs ``stop_load`` and then ``restart_windows``.
+Each of these three cases can also be run alone by its own name.
+
+===============  ===============================================================
+case             what it checks
+===============  ===============================================================
+friction_start   A parameter packet that writes ``FRICTION`` alone while the
+                 engine runs, with its checksum taken two cycles after a step
+                 start and, in a second run, in the last cycle before a step
+                 start. Both sets must take effect whole at the next step start,
+                 so the speed read back after two more steps must equal the
+                 model's. Status bit 3 and the time of its reply show from the
+                 ports which step the checksum fell in.
+restart_windows  STOP and RUN taken while the last step of a run still runs
+                 (RUN at about cycle 85 of the step), with high gains and upper
+                 gates whose on-cycles are scattered over each window. Every DAC
+                 word of the new run, whose first step starts in the cycle after
+                 the last DAC word, must equal the model's.
+reset_phases     ``rst_n`` alone and ``host_rst_n`` alone, held for 128 ns and
+                 falling at eight phases of ``host_clk``, while the host offers
+                 words and takes a reply that has more words waiting.
+                 ``host_in_ready`` and ``host_out_valid`` must be low at every
+                 ``host_clk`` edge from the first one after the reset falls.
+===============  ===============================================================
+
+The bench aims a checksum at a cycle of a step from the RUN latency that it
+measures, since the parser takes RUN's checksum two cycles before the first
+step starts. Five ``host_clk`` periods are six ``clk`` periods, so at some
+phases of ``host_clk`` a cycle cannot be reached and the nearest one is used.
 
 Factor bit cases
 ~~~~~~~~~~~~~~~~
