@@ -72,9 +72,9 @@
       "+test=config",
       "+test=reset_main",
       "+test=reset_host",
-      "+test=reset_min +seed=7",
-      "+test=packets",
-      "+test=stop_load",
+      "+test=reset_min_phases +seed=7",
+      "+test=packets_friction_start",
+      "+test=stop_load_restart_windows",
       "+test=angle63_reverse_ladder_a0",
       "+test=overrun",
       "+test=saturation",

@@ -32,6 +32,7 @@ module rotor_engine_tb;
   localparam int RESET_NS = 128;
   localparam int MAXIMUM_STEPS = 1024;
   localparam int MAXIMUM_CONFIG_WORDS = 8192;
+  localparam int MAXIMUM_EVENT_WORDS = 256;
 
   // Clocks
   real    clk_period_ns = 13.333;
@@ -117,10 +118,12 @@ module rotor_engine_tb;
   logic [47:0] gate_words [MAXIMUM_STEPS];
   bit          gate_hold = 1'b0;
   logic [5:0]  gate_hold_levels = 6'b101010;
+  bit          gate_scatter = 1'b0;
+  int          gate_first = 0;
   int          case_steps = 0;
 
-  assign gate_counts = (gate_step >= 0 && gate_step < longint'(case_steps))
-                     ? gate_words[gate_step]
+  assign gate_counts = (gate_step >= 0 && gate_first + gate_step < longint'(case_steps))
+                     ? gate_words[gate_first + gate_step]
                      : {3{16'(IDLE_COUNT)}};
 
   gate_driver gates (
@@ -131,6 +134,7 @@ module rotor_engine_tb;
     .counts       (gate_counts),
     .hold         (gate_hold),
     .hold_levels  (gate_hold_levels),
+    .scatter      (gate_scatter),
     .step         (gate_step),
     .gate_in      (gate_in)
   );
@@ -139,8 +143,10 @@ module rotor_engine_tb;
   string       test_name = "workload";
   int unsigned random_state = 32'h9E37_79B9;
   int          errors = 0;
-  logic [31:0] case_meta [2];
+  logic [31:0] case_meta [3];
   logic [31:0] config_words [MAXIMUM_CONFIG_WORDS];
+  logic [31:0] event_words [MAXIMUM_EVENT_WORDS];
+  int          case_event_words = 0;
   logic [63:0] dac_words [MAXIMUM_STEPS];
   logic [31:0] state_words [8];
   int          case_config_words = 0;
@@ -558,6 +564,7 @@ module rotor_engine_tb;
   task automatic load_case(input string name);
     string folder = "tests/cases/";
 
+    case_meta[2] = 32'd0;
     $readmemh({folder, name, "_meta.hex"}, case_meta);
     $readmemh({folder, name, "_config.hex"}, config_words);
     $readmemh({folder, name, "_gates.hex"}, gate_words);
@@ -565,8 +572,12 @@ module rotor_engine_tb;
     $readmemh({folder, name, "_state.hex"}, state_words);
     case_steps = int'(case_meta[0]);
     case_config_words = int'(case_meta[1]);
+    case_event_words = int'(case_meta[2]);
+    if (case_event_words > 0 && case_event_words <= MAXIMUM_EVENT_WORDS) begin
+      $readmemh({folder, name, "_events.hex"}, event_words);
+    end
     if (case_steps < 8 || case_steps > MAXIMUM_STEPS || case_config_words < 2
-        || case_config_words > MAXIMUM_CONFIG_WORDS) begin
+        || case_config_words > MAXIMUM_CONFIG_WORDS || case_event_words > MAXIMUM_EVENT_WORDS) begin
       fail($sformatf("case %s has %0d steps and %0d configuration words", name, case_steps, case_config_words));
       $display("BENCH FAIL: unusable vectors");
       $finish;
@@ -2040,6 +2051,310 @@ module rotor_engine_tb;
     run_unaligned_after_reset("a0");
   endtask
 
+  // Start a case from a main reset, with idle gate pulses and the checkers set back
+  task automatic reset_for_case(input string name);
+    note($sformatf("main reset, then case %s", name));
+    dac_expected = 1'b0;
+    dac_spacing = STEP_PERIOD;
+    dac_compare_before = 64'h7FFF_FFFF_FFFF_FFFF;
+    dac_compare_limit = MAXIMUM_STEPS;
+    gate_aligned_from = 64'h7FFF_FFFF_FFFF_FFFF;
+    gate_first = 0;
+    gate_scatter = 1'b0;
+    expected_error_replies = 0;
+    main_reset_pulse(RESET_NS);
+    wait_quiet();
+    host.clear_receives();
+    dac_index = 0;
+    dac_compared = 0;
+    load_case(name);
+  endtask
+
+  // Take the step and the packet of one request of the case, and the position of the next
+  task automatic read_event(inout int position, output int step, output logic [31:0] words [$]);
+    int length = int'(event_words[position + 1][15:8]);
+
+    step = int'(event_words[position]);
+    words.delete();
+    for (int i = 0; i < length + 2; i++) begin
+      words.push_back(event_words[position + 1 + i]);
+    end
+    position += length + 3;
+    if (position > case_event_words) begin
+      fail($sformatf("request at step %0d runs past the %0d event words", step, case_event_words));
+    end
+  endtask
+
+  // Queue a request packet of the case and expect its OK reply
+  function automatic void queue_packet(input logic [31:0] words [$]);
+    foreach (words[i]) begin
+      host.send_queue.push_back(words[i]);
+    end
+    expect_reply(words[0][23:20], words[0][7:0], STATUS_OK, 0);
+  endfunction
+
+  // Hand over one word so that its transfer falls on a chosen clk cycle, or the nearest one
+  // Five host_clk periods are six clk periods, so the cycle of a host_clk edge is that of the
+  // edge five before it plus six. A word queued just after an edge is taken two edges later.
+  task automatic send_word_at(input logic [31:0] word, input longint aim, input bit not_after);
+    longint edges [$];
+
+    while (!host.idle()) begin
+      @(posedge host_clk);
+    end
+    forever begin
+      @(posedge host_clk);
+      edges.push_back(cycle);
+      if (edges.size() > 5) begin
+        void'(edges.pop_front());
+      end
+      if (edges.size() == 5 && (not_after ? edges[2] + 6 > aim : edges[1] + 6 >= aim)) begin
+        break;
+      end
+    end
+    #1;
+    host.send_queue.push_back(word);
+  endtask
+
+  // Raise FRICTION while running, with the checksum inside the step before and in its last cycle
+  task automatic test_friction_start();
+    run_friction_request(-STEP_PERIOD + 2, 1'b1);
+    run_friction_request(-1, 1'b0);
+  endtask
+
+  // Run the friction case with its checksum aimed at an offset from the step start it takes effect at
+  // A word handed over in cycle c reaches the parser in cycle c + run_latency - 2, because RUN
+  // starts the first step two cycles after its checksum. Status bit 3 and the time of its reply
+  // then show from the ports which step the checksum fell in.
+  task automatic run_friction_request(input int offset, input bit waits);
+    logic [31:0] request [$];
+    int          position = 0;
+    int          step;
+    longint      aim;
+    longint      base;
+    longint      handed;
+    longint      parser_cycle;
+    longint      status_cycle;
+    logic [31:0] status;
+
+    reset_for_case("friction");
+    send_config();
+    start_run();
+    learn_step_timing(1'b0);
+    read_event(position, step, request);
+    aim = step_start(step) + offset - (run_latency - 2);
+    if (cycle + STEP_PERIOD > aim) begin
+      fail($sformatf("step timing learned too late to aim at cycle %0d", aim));
+    end
+
+    // Send the packet up to its checksum a step ahead
+    while (cycle < aim - STEP_PERIOD) begin
+      @(posedge clk);
+    end
+    for (int i = 0; i < request.size() - 1; i++) begin
+      host.send_queue.push_back(request[i]);
+    end
+    expect_reply(request[0][23:20], request[0][7:0], STATUS_OK, 0);
+    while (!host.idle()) begin
+      @(posedge host_clk);
+    end
+
+    // Hand over the checksum, with a read of status word 0 right behind it
+    base = host.sent_words;
+    send_word_at(request[$], aim, !waits);
+    payload = '{32'd0, 32'd1};
+    void'(queue_request(READ, 4'(TARGET_STATUS), STATUS_OK, 1));
+    wait (host.sent_words > base);
+    handed = host.last_sent_cycle;
+    parser_cycle = handed + run_latency - 2 - step_start(step - 1);
+    note($sformatf("FRICTION %0d sent for step %0d, checksum handed over in cycle %0d, at the parser in cycle %0d of step %0d (aimed at %0d)",
+                   signed18(request[2]), step, handed, parser_cycle, step - 1, STEP_PERIOD + offset));
+    collect_reply();
+    collect_reply();
+    status = reply_data.size() > 0 ? reply_data[0] : 32'hx;
+    status_cycle = reply_cycle;
+
+    // Check from the ports that the set waited inside step - 1, or took effect at the start of step
+    if (waits && (status[3] !== 1'b1 || status_cycle >= step_start(step))) begin
+      fail($sformatf("status word 0 is %h at cycle %0d, the set is not seen waiting inside step %0d",
+                     status, status_cycle, step - 1));
+    end
+    if (!waits && (status[3] !== 1'b0 || status_cycle >= step_start(step + 1))) begin
+      fail($sformatf("status word 0 is %h at cycle %0d, the set is not seen taken at the start of step %0d",
+                     status, status_cycle, step));
+    end
+
+    finish_vectors(1'b0);
+  endtask
+
+  // STOP and RUN while the last step of a run still runs, then the new run's windows
+  // The new run's first step starts in the cycle after the last step's DAC word, and every
+  // window of the new run must end in the cycle before the step start that latches it.
+  task automatic test_restart_windows();
+    logic [31:0] stop_request [$];
+    logic [31:0] run_request [$];
+    int          position = 0;
+    int          step;
+    longint      last_start;
+    longint      new_start;
+    longint      base;
+    longint      handed;
+
+    reset_for_case("restart");
+    gate_scatter = 1'b1;
+    send_config();
+    start_run();
+    learn_step_timing(1'b1);
+    read_event(position, step, stop_request);
+    read_event(position, step, run_request);
+    last_start = step_start(step - 1);
+    new_start = last_start + step_cycles + 1;
+
+    // Drive the new run's windows from its first step once the last window of this run has closed
+    while (cycle <= last_start) begin
+      @(posedge clk);
+    end
+    gate_origin = new_start;
+    gate_aligned_from = new_start;
+    gate_first = step;
+
+    // Send STOP and RUN back to back, RUN's checksum aimed at cycle 85 of the last step
+    while (!host.idle() || cycle < last_start + 81 - run_latency) begin
+      @(posedge host_clk);
+    end
+    #1;
+    base = host.sent_words;
+    queue_packet(stop_request);
+    queue_packet(run_request);
+    wait (host.sent_words >= base + stop_request.size() + run_request.size());
+    handed = host.last_sent_cycle;
+    note($sformatf("STOP and RUN inside step %0d, RUN's checksum at the parser in cycle %0d of the step",
+                   step - 1, handed + run_latency - 2 - last_start));
+    collect_all();
+
+    // Count the new run from its first DAC word
+    while (dac_index < step && cycle < last_start + 2 * STEP_PERIOD) begin
+      @(posedge clk);
+    end
+    if (dac_index != step) begin
+      fail($sformatf("%0d DAC words before the new run, expected %0d", dac_index, step));
+    end
+    expect_steps(1'b1);
+    learn_run_origin();
+    if (dac_first_cycle - longint'(step_cycles) != new_start) begin
+      fail($sformatf("the new run's first step started in cycle %0d, not %0d after the last DAC word",
+                     dac_first_cycle - longint'(step_cycles), new_start));
+    end
+
+    finish_vectors(1'b0);
+    gate_scatter = 1'b0;
+  endtask
+
+  // Port state at each host_clk edge inside a reset
+  bit    reset_watch = 1'b0;
+  bit    reset_watch_main = 1'b0;
+  int    reset_edges = 0;
+  int    open_edges = 0;
+  int    first_open_edge = 0;
+  string first_open;
+  int    words_taken = 0;
+  int    replies_handed = 0;
+
+  always @(posedge host_clk) begin
+    if (reset_watch && (reset_watch_main ? !rst_n : !host_rst_n)) begin
+      reset_edges++;
+      if (host_in_ready !== 1'b0 || host_out_valid !== 1'b0) begin
+        if (open_edges == 0) begin
+          first_open_edge = reset_edges;
+          first_open = $sformatf("host_in_ready %b, host_out_valid %b", host_in_ready, host_out_valid);
+        end
+        open_edges++;
+      end
+      if (host_in_valid === 1'b1 && host_in_ready === 1'b1) begin
+        words_taken++;
+      end
+      if (host_out_valid === 1'b1 && host_out_ready === 1'b1) begin
+        replies_handed++;
+      end
+    end
+  end
+
+  // Shortest resets falling at eight phases of host_clk while words pass both ways
+  // The host port must be closed from the first host_clk edge after the reset falls.
+  task automatic test_reset_phases();
+    string kinds [2] = '{"main", "host"};
+    int    closed = 0;
+
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int phase = 0; phase < 8; phase++) begin
+        real delay = 0.5 + 2.0 * real'(phase);
+
+        // Hold a long reply in the outbound FIFO
+        host.hold_ready = 1'b1;
+        payload = '{32'd0, 32'd64};
+        void'(queue_request(READ, 4'd0, STATUS_OK, 64));
+        wait (host_out_valid === 1'b1);
+        wait_host(20);
+
+        // Take reply words and offer words that are no header, then reset inside the transfers
+        @(posedge host_clk);
+        #1;
+        host.hold_ready = 1'b0;
+        for (int i = 0; i < 6; i++) begin
+          host.send_queue.push_back(32'h0000_1000 + 32'(i));
+        end
+        wait_host(3);
+        #(delay);
+        if (host_in_valid !== 1'b1 || host_in_ready !== 1'b1 || host_out_valid !== 1'b1 || host_out_ready !== 1'b1) begin
+          fail($sformatf("words do not pass both ways when the %s reset falls", kinds[kind]));
+        end
+        reset_edges = 0;
+        open_edges = 0;
+        words_taken = 0;
+        replies_handed = 0;
+        reset_watch_main = kind == 0;
+        reset_watch = 1'b1;
+        if (kind == 0) begin
+          rst_n = 1'b0;
+        end else begin
+          host_rst_n = 1'b0;
+        end
+        #(RESET_NS - 20);
+        host_forgets();
+        #20;
+        reset_watch = 1'b0;
+        host.clear_receives();
+        rst_n = 1'b1;
+        host_rst_n = 1'b1;
+
+        // Access the link at once, as after every reset
+        void'(queue_first_access());
+        if (kind == 0) begin
+          forget_replies();
+          dac_expected = 1'b0;
+          expect_silence(300, "to a request inside the quiet time");
+          wait_quiet();
+          if (host.receive_queue.size() > 0) begin
+            fail($sformatf("reply %h to a request inside the quiet time", host.receive_queue[0]));
+            host.clear_receives();
+          end
+          reset_parameter_mirror();
+        end else begin
+          collect_reply();
+        end
+
+        if (open_edges > 0) begin
+          fail($sformatf("%s reset falling %0.1f ns after a host_clk edge: port open at %0d of %0d host_clk edges inside it, first at edge %0d (%s), %0d words taken, %0d reply words handed out",
+                         kinds[kind], delay, open_edges, reset_edges, first_open_edge, first_open, words_taken, replies_handed));
+        end else begin
+          closed++;
+        end
+      end
+      note($sformatf("%s reset: 8 phases of host_clk tried", kinds[kind]));
+    end
+    note($sformatf("port closed at every host_clk edge inside %0d of 16 resets of %0d ns", closed, RESET_NS));
+  endtask
+
   // Choose and run the test
   initial begin
     int unsigned seed = 1;
@@ -2064,6 +2379,21 @@ module rotor_engine_tb;
       "reset_min": test_reset_min();
       "packets": test_packets();
       "stop_load": test_stop_load();
+      "reset_phases": test_reset_phases();
+      "friction_start": test_friction_start();
+      "restart_windows": test_restart_windows();
+      "reset_min_phases": begin
+        test_reset_min();
+        test_reset_phases();
+      end
+      "packets_friction_start": begin
+        test_packets();
+        test_friction_start();
+      end
+      "stop_load_restart_windows": begin
+        test_stop_load();
+        test_restart_windows();
+      end
       "angle63": run_case("angle63", 1'b0);
       "overrun": test_overrun();
       "saturation": begin
