@@ -908,8 +908,7 @@ reset_phases     ``rst_n`` alone and ``host_rst_n`` alone, held for 128 ns and
 ===============  ===============================================================
 
 The bench aims a checksum at a cycle of a step from the RUN latency that it
-measures, since the parser takes RUN's checksum two cycles before the first
-step starts. Five ``host_clk`` periods are six ``clk`` periods, so at some
+measures (Step sequence). Five ``host_clk`` periods are six ``clk`` periods, so at some
 phases of ``host_clk`` a cycle cannot be reached and the nearest one is used.
 
 Factor bit cases

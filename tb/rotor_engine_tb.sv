@@ -229,30 +229,29 @@ module rotor_engine_tb;
   end
 
   // Reset rules at the ports
-  int main_low_edges = 0;
   int main_high_edges = 8;
   int host_high_edges = 8;
   bit main_reset_seen = 1'b0;
   int clk_low_edges = 0;
   bit reset_checks = 1'b0;
 
-  // Allow three host edges for the main reset to cross, then expect the link closed until it has crossed back
+  // Expect the link closed from the first host edge in either reset until the release has crossed back
   always @(posedge host_clk) begin
     automatic bit host_side_closed = !host_rst_n || host_high_edges < 2;
-    automatic bit main_side_closed = main_low_edges >= 3 || (rst_n && main_reset_seen && main_high_edges < 2);
+    automatic bit main_side_closed = !rst_n || (main_reset_seen && main_high_edges < 2);
 
-    main_low_edges <= rst_n ? 0 : main_low_edges + 1;
     main_high_edges <= rst_n ? main_high_edges + 1 : 0;
     host_high_edges <= host_rst_n ? host_high_edges + 1 : 0;
-    if (main_low_edges >= 3) begin
+    if (!rst_n) begin
       main_reset_seen <= 1'b1;
-    end else if (rst_n && main_high_edges >= 2) begin
+    end else if (main_high_edges >= 2) begin
       main_reset_seen <= 1'b0;
     end
 
     if (reset_checks && (host_side_closed || main_side_closed) && (host_in_ready !== 1'b0 || host_out_valid !== 1'b0)) begin
-      fail($sformatf("host_in_ready %b, host_out_valid %b while %s", host_in_ready, host_out_valid,
-                     host_side_closed ? "host_clk logic is in reset" : "clk logic is in reset"));
+      string domain;
+      domain = host_side_closed ? string'("host_clk") : string'("clk");
+      fail($sformatf("host_in_ready %b, host_out_valid %b while %s logic is in reset", host_in_ready, host_out_valid, domain));
     end
   end
 
