@@ -400,14 +400,17 @@ reset port drives the flops directly. A partition's ``rst_n`` comes from the
 top's synchronized main reset.
 
 Each side of the host link has a flag that is low while its own domain is in
-reset. The flag crosses to the other side through a two-stage synchronizer,
-and a side whose own flag or synchronized peer flag is low clears its FIFO
-pointers synchronously and takes no transfers. Either synchronized reset
-clears both flag synchronizers asynchronously, so both sides stop as soon as
-one domain enters reset. These are the only flops that a reset of the other
-domain clears. A flag rises only after its own domain's release, so each
-release still reaches the other side through both stages. A side therefore
+reset and rises at the first edge of its own clock after the release. The
+flag crosses to the other side through a two-stage synchronizer, so each
+release reaches the other side through both stages. A side whose own flag or
+synchronized peer flag is low clears its FIFO pointers synchronously and takes
+no transfers. Either synchronized reset clears both flag synchronizers
+asynchronously, so both sides stop as soon as one domain enters reset. These
+are the only flops that a reset of the other domain clears. A side therefore
 sees the peer's flag fall before any pointer change that the reset causes.
+After ``rst_n`` rises, the main flag rises at the third ``clk`` edge, and
+``host_in_ready`` and ``host_out_valid`` are low at every ``host_clk`` edge up
+to and including the second one after it.
 
 =====================  ===================================================
 event                  outcome
