@@ -2278,11 +2278,77 @@ module rotor_engine_tb;
     end
   end
 
+  // Port state from a main release until the main flag has crossed back
+  bit      reopen_watch = 1'b0;
+  int      reopen_clk_edges = 0;
+  int      reopen_host_edges = 0;
+  int      reopen_crossing_edges = 0;
+  int      reopen_idle_edges = 0;
+  int      reopen_open_edge = 0;
+  int      reopen_open_crossing_edge = 0;
+  string   reopen_first_open;
+  realtime clk_edge_at = 0.0;
+  realtime clk_rise_at = 0.0;
+  realtime host_edge_at = 0.0;
+  realtime host_rise_at = 0.0;
+
+  // Time both edges of each clock
+  always @(negedge clk) begin
+    clk_edge_at = $realtime;
+  end
+
+  always @(negedge host_clk) begin
+    host_edge_at = $realtime;
+  end
+
+  always @(posedge clk) begin
+    clk_edge_at = $realtime;
+    clk_rise_at = $realtime;
+    if (reopen_watch && reopen_clk_edges < 3) begin
+      reopen_clk_edges++;
+    end
+  end
+
+  // The window ends with the second host_clk edge after the third clk edge
+  always @(posedge host_clk) begin
+    host_edge_at = $realtime;
+    host_rise_at = $realtime;
+    if (reopen_watch) begin
+      reopen_host_edges++;
+      if (reopen_clk_edges >= 3) begin
+        reopen_crossing_edges++;
+      end
+      if (host_in_valid !== 1'b1) begin
+        reopen_idle_edges++;
+      end
+      if ((host_in_ready !== 1'b0 || host_out_valid !== 1'b0) && reopen_open_edge == 0) begin
+        reopen_open_edge = reopen_host_edges;
+        reopen_open_crossing_edge = reopen_crossing_edges;
+        reopen_first_open = $sformatf("host_in_ready %b, host_out_valid %b", host_in_ready, host_out_valid);
+      end
+      if (reopen_crossing_edges == 2) begin
+        reopen_watch = 1'b0;
+      end
+    end
+  end
+
+  // Check whether a reset edge now would fall within a margin of a clock edge
+  function automatic bit near_clock_edge(input realtime margin);
+    realtime now = $realtime;
+
+    return now - clk_edge_at < margin || clk_edge_at + clk_period_ns / 2.0 - now < margin
+        || now - host_edge_at < margin || host_edge_at + host_period_ns / 2.0 - now < margin;
+  endfunction
+
   // Shortest resets falling at eight phases of host_clk while words pass both ways
-  // The host port must be closed from the first host_clk edge after the reset falls.
+  // The host port must be closed from the first host_clk edge after the reset falls. After a
+  // main release it stays closed up to the second host_clk edge after the third clk edge.
   task automatic test_reset_phases();
-    string kinds [2] = '{"main", "host"};
-    int    closed = 0;
+    string   kinds [2] = '{"main", "host"};
+    int      closed = 0;
+    int      reopened = 0;
+    realtime release_host_phase;
+    realtime release_clk_phase;
 
     for (int kind = 0; kind < 2; kind++) begin
       for (int phase = 0; phase < 8; phase++) begin
@@ -2318,16 +2384,41 @@ module rotor_engine_tb;
         end else begin
           host_rst_n = 1'b0;
         end
-        #(RESET_NS - 20);
+        #(RESET_NS - 40);
         host_forgets();
         #20;
+
+        // Offer the first access before a main release, so that the host holds a word over it
+        // The host port forces host_in_valid low in its own reset, so after a host reset the
+        // word is queued at the release instead.
+        if (kind == 0) begin
+          void'(queue_first_access());
+        end
+        #20;
+
+        // Keep the release off the clock edges
+        if (near_clock_edge(0.3)) begin
+          #1;
+        end
         reset_watch = 1'b0;
         host.clear_receives();
+        release_host_phase = $realtime - host_rise_at;
+        release_clk_phase = $realtime - clk_rise_at;
+        if (kind == 0) begin
+          reopen_clk_edges = 0;
+          reopen_host_edges = 0;
+          reopen_crossing_edges = 0;
+          reopen_idle_edges = 0;
+          reopen_open_edge = 0;
+          reopen_watch = 1'b1;
+        end
         rst_n = 1'b1;
         host_rst_n = 1'b1;
 
         // Access the link at once, as after every reset
-        void'(queue_first_access());
+        if (kind == 1) begin
+          void'(queue_first_access());
+        end
         if (kind == 0) begin
           forget_replies();
           dac_expected = 1'b0;
@@ -2338,6 +2429,24 @@ module rotor_engine_tb;
             host.clear_receives();
           end
           reset_parameter_mirror();
+
+          // Check the port up to the second host_clk edge after the main flag rises
+          if (reopen_watch) begin
+            fail($sformatf("main reset released %0.3f ns after a host_clk edge: no second host_clk edge after the third clk edge",
+                           release_host_phase));
+            reopen_watch = 1'b0;
+          end else if (reopen_idle_edges > 0) begin
+            fail($sformatf("main reset released %0.3f ns after a host_clk edge: host_in_valid low at %0d of %0d host_clk edges before the link may open",
+                           release_host_phase, reopen_idle_edges, reopen_host_edges));
+          end else if (reopen_open_edge > 0) begin
+            fail($sformatf("main reset released %0.3f ns after a host_clk edge and %0.3f ns after a clk edge: port open at host_clk edge %0d after the release, edge %0d after the third clk edge (%s)",
+                           release_host_phase, release_clk_phase, reopen_open_edge, reopen_open_crossing_edge,
+                           reopen_first_open));
+          end else begin
+            note($sformatf("main reset released %0.3f ns after a host_clk edge and %0.3f ns after a clk edge: port closed at all %0d host_clk edges up to the second after the third clk edge",
+                           release_host_phase, release_clk_phase, reopen_host_edges));
+            reopened++;
+          end
         end else begin
           collect_reply();
         end
@@ -2352,6 +2461,7 @@ module rotor_engine_tb;
       note($sformatf("%s reset: 8 phases of host_clk tried", kinds[kind]));
     end
     note($sformatf("port closed at every host_clk edge inside %0d of 16 resets of %0d ns", closed, RESET_NS));
+    note($sformatf("port closed until the main flag had crossed back after %0d of 8 main releases", reopened));
   endtask
 
   // Choose and run the test
