@@ -2332,6 +2332,14 @@ module rotor_engine_tb;
     end
   end
 
+  // Wait for the host_clk edge after the closest pair of rising edges, one in every 80 ns
+  task automatic align_clocks();
+    do begin
+      @(posedge clk);
+    end while ($realtime - host_rise_at >= host_period_ns - clk_period_ns);
+    @(posedge host_clk);
+  endtask
+
   // Check whether a reset edge now would fall within a margin of a clock edge
   function automatic bit near_clock_edge(input realtime margin);
     realtime now = $realtime;
@@ -2361,8 +2369,14 @@ module rotor_engine_tb;
         wait (host_out_valid === 1'b1);
         wait_host(20);
 
+        // Spread the releases over the clock pattern
+        // Five host_clk periods are six clk periods, so the edges of the two clocks repeat every
+        // 80 ns. Starting 3 * phase host_clk periods (modulo five) after a fixed point of that
+        // pattern puts the eight releases 10 ns apart on it.
+        align_clocks();
+        wait_host((3 * phase) % 5);
+
         // Take reply words and offer words that are no header, then reset inside the transfers
-        @(posedge host_clk);
         #1;
         host.hold_ready = 1'b0;
         for (int i = 0; i < 6; i++) begin
@@ -2461,7 +2475,7 @@ module rotor_engine_tb;
       note($sformatf("%s reset: 8 phases of host_clk tried", kinds[kind]));
     end
     note($sformatf("port closed at every host_clk edge inside %0d of 16 resets of %0d ns", closed, RESET_NS));
-    note($sformatf("port closed until the main flag had crossed back after %0d of 8 main releases", reopened));
+    note($sformatf("port closed until the main flag had crossed back after %0d of 8 main releases, 10 ns apart on the clock pattern", reopened));
   endtask
 
   // Choose and run the test
