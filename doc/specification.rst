@@ -908,6 +908,12 @@ reset_phases     ``rst_n`` alone and ``host_rst_n`` alone, held for 128 ns and
                  words and takes a reply that has more words waiting.
                  ``host_in_ready`` and ``host_out_valid`` must be low at every
                  ``host_clk`` edge from the first one after the reset falls.
+                 After a main reset the host holds a request over the
+                 release, and both must stay low up to the second
+                 ``host_clk`` edge after the third ``clk`` edge (Resets). The
+                 eight releases lie 10 ns apart on the 80 ns in which the
+                 edges of the two clocks repeat, and one that would fall
+                 within 0.3 ns of a clock edge is taken 1 ns later.
 ===============  ===============================================================
 
 The bench aims a checksum at a cycle of a step from the RUN latency that it
