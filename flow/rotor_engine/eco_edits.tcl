@@ -14,6 +14,17 @@
 # 4. Clock slew: clkbuf_5_9__f_net24901_regs, a clkbuf_16, drove 30 leaf buffers at 0.776 ns at
 #    the slow corner. A clock net over the target whose driver is already a clkbuf_16 is split:
 #    a second clkbuf_16 on the same input takes the half of the loads on its side.
+# 5. Slew at the largest size: stator_current[43]$_DFF_P_ (sdfxtp_4) drove a net to a partition
+#    input at 0.831 ns, which repair_design left and the reroute's antenna diodes kept over 0.75 ns
+#    at sign-off. A driver that edit 1 leaves more than 0.05 ns over its target gets a buf_8 beside
+#    it that takes all its loads.
+# 6. Register clock slew: u_coupling_ram1/engine_read_data[0]$_DFF_P_ sat 430 um from its leaf
+#    buffer, whose net then reached 0.353 ns at the slow corner and 233 ps at the typical one
+#    (limit 150 ps). Each register clock pin over the target moves to the nearest leaf net whose
+#    buffer is at most 150 um away and clocks within 0.15 ns of its own, with the diodes beside it,
+#    or else gets a clkbuf_4 of its own beside it.
+# The edits run in the order 1, 5, 2, 6, 3, 4, so that edit 3 balances the SRAM clock pins against
+# the capture registers as edit 6 leaves them.
 # ECO_EDIT_DRY_RUN=1 reports what would change and edits nothing.
 
 set edit_block [ord::get_db_block]
@@ -39,6 +50,11 @@ proc edit_net_slew {net} {
     set worst [expr {max($worst, [edit_pin_slew $pin])}]
   }
   return $worst
+}
+
+proc edit_arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  return [expr {$value eq "" || $value eq "INF" || $value eq "-INF" ? "" : $value}]
 }
 
 proc edit_dont_use {name} {
@@ -124,6 +140,34 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 utl::info FLW 973 "ECO edits: $resized drivers resized, [llength $unresolved] left to repair_design"
 
+# 5. Buffer the drivers that have no larger size
+set strong_target [expr {$slew_target + 0.05}]
+set slew_buffers 0
+foreach name $unresolved {
+  set inst [$edit_block findInst $name]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [get_nets [[$iterm getNet] getName]]
+    set before [edit_net_slew $net]
+    if {$before <= $strong_target} {
+      continue
+    }
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    incr slew_buffers
+    utl::info FLW 984 "ECO edits: $name drives [llength $loads] loads at [format %.3f $before] ns: buf_8 at $x $y"
+    if {!$dry_run} {
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $loads -location [list $x $y] \
+        -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
+    }
+  }
+}
+utl::info FLW 985 "ECO edits: $slew_buffers drivers buffered"
+
 # 2. Delay the partitions' tight inputs
 set delayed 0
 foreach inst [$edit_block getInsts] {
@@ -171,12 +215,106 @@ foreach inst [$edit_block getInsts] {
 }
 utl::info FLW 976 "ECO edits: $delayed partition inputs delayed"
 
-# 3. Delay early SRAM clock pins
-proc edit_arrival {pin} {
-  set value [get_property $pin arrival_max_rise]
-  return [expr {$value eq "" || $value eq "INF" || $value eq "-INF" ? "" : $value}]
+# 6. Move far register clock pins to a nearer leaf
+proc edit_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+set sink_slew_target 0.22
+set leaf_reach 150000
+set leaves {}
+set sinks {}
+foreach pin [get_pins -of_objects [all_registers -clock [get_clocks clk] -cells] -filter "is_clock==1"] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach other [[$iterm getNet] getITerms] {
+    set driver [$other getInst]
+    if {[$other isOutputSignal] && ![dict exists $leaves $driver]
+        && [string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]]} {
+      dict set leaves $driver [list [$iterm getNet] {*}[edit_center $driver]]
+    }
+  }
+  set slew [edit_pin_slew $pin]
+  if {$slew > $sink_slew_target} {
+    lappend sinks [list $pin $slew]
+  }
+}
+
+set moved_sinks 0
+set sink_buffers 0
+foreach entry [lsort -real -decreasing -index 1 $sinks] {
+  lassign $entry pin
+  set slew [edit_pin_slew $pin]
+  if {$slew <= $sink_slew_target} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set old_net [$iterm getNet]
+  set old_driver ""
+  foreach other [$old_net getITerms] {
+    if {[$other isOutputSignal]} {
+      set old_driver $other
+    }
+  }
+  if {$old_driver eq ""} {
+    continue
+  }
+  set own_arrival [edit_arrival [get_pins "[[$old_driver getInst] getName]/[[$old_driver getMTerm] getName]"]]
+  lassign [edit_center [$iterm getInst]] sink_x sink_y
+  set best ""
+  set best_distance $leaf_reach
+  dict for {driver leaf} $leaves {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
+    if {$net eq $old_net || $distance >= $best_distance} {
+      continue
+    }
+    set arrival [edit_arrival [get_pins "[$driver getName]/X"]]
+    if {$arrival eq "" || $own_arrival eq "" || abs($arrival - $own_arrival) > 0.15
+        || [edit_net_slew [get_nets [$net getName]]] > 0.15} {
+      continue
+    }
+    set best [list $driver $net]
+    set best_distance $distance
+  }
+  if {$best eq ""} {
+    incr sink_buffers
+    utl::info FLW 986 [format "ECO edits: %s at %.3f ns has no leaf within reach: clkbuf_4 beside it" \
+      [get_full_name $pin] $slew]
+    if {!$dry_run} {
+      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins $pin -location [list [expr {$sink_x / 1000.0}] [expr {$sink_y / 1000.0}]] \
+        -buffer_name eco_sink_clock_$sink_buffers -net_name eco_sink_clock_net_$sink_buffers
+    }
+    continue
+  }
+  lassign $best driver net
+  # Take the diodes beside the pin along, so that no wire is left to them
+  set diodes {}
+  foreach other [$old_net getITerms] {
+    set other_inst [$other getInst]
+    if {[string match sky130_fd_sc_hd__diode_* [[$other_inst getMaster] getName]]} {
+      lassign [edit_center $other_inst] x y
+      if {abs($x - $sink_x) + abs($y - $sink_y) < 10000} {
+        lappend diodes $other
+      }
+    }
+  }
+  incr moved_sinks
+  utl::info FLW 987 [format "ECO edits: %s at %.3f ns moves from %s to %s, %.1f um away, with %d diodes" \
+    [get_full_name $pin] $slew [$old_net getName] [$net getName] [expr {$best_distance / 1000.0}] [llength $diodes]]
+  if {!$dry_run} {
+    foreach moved [list $iterm {*}$diodes] {
+      $moved disconnect
+      $moved connect $net
+    }
+  }
+}
+utl::info FLW 988 "ECO edits: $moved_sinks register clock pins moved, $sink_buffers buffered"
+
+# 3. Delay early SRAM clock pins
 proc edit_capture_registers {pins} {
   set registers {}
   set frontier [lmap pin $pins {get_nets -quiet -of_objects $pin}]
