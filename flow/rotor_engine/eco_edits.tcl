@@ -17,7 +17,8 @@
 # 5. Slew at the largest size: stator_current[43]$_DFF_P_ (sdfxtp_4) drove a net to a partition
 #    input at 0.831 ns, which repair_design left and the reroute's antenna diodes kept over 0.75 ns
 #    at sign-off. A driver that edit 1 leaves more than 0.05 ns over its target gets a buf_8 beside
-#    it that takes all its loads.
+#    it that takes all its loads, and so does each partition output over the target
+#    (u_bar_group3/flux_data[38] read 0.786 ns at sign-off once the round had added a diode).
 # 6. Register clock slew: u_coupling_ram1/engine_read_data[0]$_DFF_P_ sat 430 um from its leaf
 #    buffer, whose net then reached 0.353 ns at the slow corner and 233 ps at the typical one
 #    (limit 150 ps). Each register clock pin over the target moves to the nearest leaf net whose
@@ -141,29 +142,45 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 utl::info FLW 973 "ECO edits: $resized drivers resized, [llength $unresolved] left to repair_design"
 
 # 5. Buffer the drivers that have no larger size
+# Partition outputs have none either, so each over the target is buffered 5 um west of its pin,
+# outside the partition, whose ports are all on its west edge.
 set strong_target [expr {$slew_target + 0.05}]
 set slew_buffers 0
+set weak_outputs {}
 foreach name $unresolved {
   set inst [$edit_block findInst $name]
   foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend weak_outputs [list $iterm $strong_target [$inst getBBox] 0.0]
     }
-    set net [get_nets [[$iterm getNet] getName]]
-    set before [edit_net_slew $net]
-    if {$before <= $strong_target} {
-      continue
+  }
+}
+foreach inst [$edit_block getInsts] {
+  if {[[$inst getMaster] getName] ne "bar_group"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getSigType] ne "CLOCK"} {
+      lappend weak_outputs [list $iterm $slew_target [$iterm getBBox] -5.0]
     }
-    set loads [get_pins -of_objects $net -filter "direction==input"]
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
-    incr slew_buffers
-    utl::info FLW 984 "ECO edits: $name drives [llength $loads] loads at [format %.3f $before] ns: buf_8 at $x $y"
-    if {!$dry_run} {
-      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $loads -location [list $x $y] \
-        -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
-    }
+  }
+}
+foreach entry $weak_outputs {
+  lassign $entry iterm target box offset
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set net [get_nets [[$iterm getNet] getName]]
+  set before [edit_net_slew $net]
+  if {$before <= $target} {
+    continue
+  }
+  set loads [get_pins -of_objects $net -filter "direction==input"]
+  set x [expr {([$box xMin] + [$box xMax]) / 2000.0 + $offset}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  incr slew_buffers
+  utl::info FLW 984 "ECO edits: $name drives [llength $loads] loads at [format %.3f $before] ns: buf_8 at $x $y"
+  if {!$dry_run} {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $loads -location [list $x $y] \
+      -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
   }
 }
 utl::info FLW 985 "ECO edits: $slew_buffers drivers buffered"
