@@ -14,16 +14,16 @@ bar_group,synth_cells,22036
 bar_group,timed_endpoints,35065
 bar_group,wire_length_um,1.18336e+06
 rotor_engine,bench_step_cycles,134
-rotor_engine,cell_area_um2,461986
+rotor_engine,cell_area_um2,461850
 rotor_engine,core_area_um2,7.20433e+06
 rotor_engine,die_area_um2,7.31782e+06
-rotor_engine,excepted_endpoints,5128
+rotor_engine,excepted_endpoints,5152
 rotor_engine,exceptions,15
-rotor_engine,hold_slack_ns,0.047802
+rotor_engine,hold_slack_ns,0.01912
 rotor_engine,max_delays_ns,13.333
 rotor_engine,period_ns,13.333
-rotor_engine,power_mw,171.366
-rotor_engine,setup_slack_ns,0.241682
-rotor_engine,synth_cells,29172
-rotor_engine,timed_endpoints,33747
-rotor_engine,wire_length_um,2.8346e+06
+rotor_engine,power_mw,170.987
+rotor_engine,setup_slack_ns,0.203396
+rotor_engine,synth_cells,29146
+rotor_engine,timed_endpoints,33754
+rotor_engine,wire_length_um,2.7675e+06
