@@ -97,8 +97,8 @@ Supplies
 The block runs from 1.8 V on ``VDD``. The workload test (a sustained
 sinusoidal drive at the full step rate, ``+test=workload``) gives the
 activity for the power figures below, at the typical corner (tt, 1.80 V,
-25 C), from the sign-off runs of the release build (partition run 32, top run
-33). Glitch power is left out, because the activity comes from a simulation
+25 C), from the sign-off runs of release 1.0's build (partition run 32, top
+run 33). Glitch power is left out, because the activity comes from a simulation
 without cell delays.
 
 =================================================  ==========  =========
@@ -120,7 +120,7 @@ currents as their supplies. Currents are the power divided by 1.8 V.
 
 The static drop budget is 3% of 1.8 V across the hierarchy, split as 1.5% for
 the top's own grid and 1.5% for each partition's, since the drops add. The
-release build measured 0.31% on ``VDD``, 0.32% on ``VSS`` and 0.02% on
+build of release 1.0 measured 0.31% on ``VDD``, 0.32% on ``VSS`` and 0.02% on
 ``VDDA`` and ``VSSA`` at the top, fed at the ends of every fourth met5 strap
 where the chip's ring meets them, and 0.013% (``VDD``) and 0.009% (``VSS``)
 in the partition, fed on its met4 pins. The chip's own grid and pads must
@@ -138,7 +138,7 @@ domain, so no lockup latch is needed, and no chain ends on a synchronizer's
 first stage.
 
 The chain check (``scripts/check_chains.tcl``) traced these lengths in the
-release build's final databases (runs 32 and 33):
+final databases of release 1.0's build (runs 32 and 33):
 
 ============  ===========================  ========  =============
 chains        through                      clock     flops

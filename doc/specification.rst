@@ -453,7 +453,7 @@ read-back at any time. Port 1 (read-only) serves the engine. The macros give
 read data after the falling edge of the clock, so each read port is captured
 by rising-edge registers inside its wrapper. That capture has half a period.
 The placer puts those registers with the logic that reads them, not beside
-the macro: on the release build the farthest capture register of a read port
+the macro: on release 1.0's build the farthest capture register of a read port
 lies 102 um to 974 um from its ``dout`` pin, measured along both axes
 (``scripts/check_layout.tcl``, runs 32 and 33), and the read paths still keep
 2.877 ns of their half period at ss. The SRAM Liberty is typical only, so SRAM timing is an estimate and
@@ -522,12 +522,15 @@ south band, 3,024.64 um high (die 2,402.12 x 3,046.40 um). Both are larger
 than the plan's 975 x 490 um and 1,940 x 2,520 um, because the RTL is larger
 than its estimate.
 
-As built in the release build (partition run 32, top run 33), the partition
-holds 26,691 cells at 57.8% utilization of its core, and the top 43,244 cells
-of its own at 66.6% of the core outside the macros' share, as sign-off counts
-them. The floorplan check measured a spine of 530.28 um, channels of 25.00 um
-between the partitions and at least 20 um under each table SRAM, and the
-layout check the SRAM pin drivers within 19.2 um of their pins.
+As built in release 1.0.2 (partition run 36, top run 39), the partition
+holds 26,691 cells at 57.8% utilization of its core. The top holds 43,308
+cells. Sign-off gives its utilization as 66.6%, which counts cells, taps and
+macros over the core of 7,204,330 um2. The macros take 4,290,372 um2, and the
+top's own cells (461,850 um2) fill 15.8% of the 2,913,958 um2 beside them.
+The floorplan check measured a spine of 530.28 um and channels of 25.00 um
+between the partitions in run 39, and at least 20 um under each table SRAM.
+The layout check found the SRAM pin drivers within 25.7 um of their pins in
+run 39.
 
 The spine is wider than the plan's 250 um because the top's own logic sits in
 it and needs vertical tracks of its own besides the 220 nets that run its
@@ -573,7 +576,7 @@ less 0.4 ns of uncertainty. In shift mode the partition's constraints give
 19 ns of a 40 ns period to the scan ports in both directions and 16 ns to
 every other port.
 
-Flat timing of the release build (partition run 32 inside top run 33, both
+Flat timing of release 1.0's build (partition run 32 inside top run 33, both
 netlists with their extracted parasitics) measured these worst slacks on the
 boundary paths of each group, setup at ss and hold at ff in functional mode:
 ``coupling_*`` +6.396 and +0.078 ns, ``stator_*`` and ``factor_*`` +3.889
@@ -649,7 +652,7 @@ the 150 ps of clock slew that the typical corner allows. Last, each ``clk``
 register of the top that the tree reaches more than 0.3 ns before the mean
 gets a clock buffer of its own per cluster of at most eight, in up to four
 rounds, because a parameter register was clocked 0.95 ns early and broke the
-0.5 ns port skew limit; in the release build 206 such buffers brought the
+0.5 ns port skew limit; in release 1.0's build 206 such buffers brought the
 registers to -0.30 to +0.85 ns about the mean on placement estimates, and
 sign-off measured a port skew of 0.412 ns at the slow corner (run 33).
 
@@ -663,15 +666,16 @@ The host link's crossings are bounded by a maximum delay of one ``clk``
 period (13.333 ns) with ``-ignore_clock_latency`` and have no hold check.
 The asynchronous reset ports are bounded in the same way.
 
-Worst paths of the release build
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Worst paths of release 1.0's build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tables below give the worst path of each check on the release build
+The tables below give the worst path of each check on release 1.0's build
 (partition run 32, top run 33), as ``scripts/worst_paths.sh`` reports it. The
 script times each level on its sign-off database and the flat design on both
 levels' netlists, with sign-off's parasitics, constraints, derates and checks,
 and it fails unless every worst slack equals sign-off's or the flat timing
-script's. Its excerpts are in ``runs/worst_paths_bar_group.txt``,
+script's. Its excerpts of release 1.0.2's build (partition run 36, top run
+39) are in ``runs/worst_paths_bar_group.txt``,
 ``runs/worst_paths_rotor_engine.txt`` and ``runs/worst_paths_flat.txt``, with
 the clock arrivals at both ends, the three largest stages and the ten worst
 endpoints of each check. You can run it on a later build with

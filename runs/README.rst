@@ -420,11 +420,55 @@ threads, runs 8 to 17 eight; from run 18 on the repair rounds and the top use si
      - 0
      - 461,986
      - `17_release.rst <17_release.rst>`_
+   * - 36
+     - bar_group
+     - b65e16b
+     - release 1.0.2 build, GDS, sign-off
+     - +0.122
+     - 0.000
+     - +0.062
+     - 0
+     - 0
+     - 351,364
+     - `18_release.rst <18_release.rst>`_
+   * - 37
+     - rotor_engine
+     - 5934b15
+     - GDS, sign-off: slew 0.831 ns on one net at ss, register clock slew 233 ps at tt
+     - +0.205
+     - 0.000
+     - +0.062
+     - 0
+     - 0
+     - 461,563
+     - `18_release.rst <18_release.rst>`_
+   * - 38
+     - rotor_engine
+     - 5934b15
+     - third round again, sign-off: slew 0.786 ns at a partition output
+     - +0.203
+     - 0.000
+     - +0.015
+     - 0
+     - 0
+     - not kept
+     - `18_release.rst <18_release.rst>`_
+   * - 39
+     - rotor_engine
+     - 5934b15
+     - third round again, GDS, sign-off
+     - +0.203
+     - 0.000
+     - +0.019
+     - 0
+     - 0
+     - 461,850
+     - `18_release.rst <18_release.rst>`_
 
-``signoff.csv`` holds the main figures of the release build, partition run
-32 and top run 33, written by ``signoff run signoff/NAME.toml --record`` at
-``3f3e58b`` on those databases (SIGNOFF PASS at both levels, 22 and 36
-minutes beside other work). The check ``record`` of later runs reads it.
+``signoff.csv`` holds the main figures of the release 1.0.2 build, partition
+run 36 (equal to run 32) and top run 39, written by ``signoff run
+signoff/NAME.toml --record`` (SIGNOFF PASS at the top). The check ``record``
+of later runs reads it.
 
 The segment count was chosen from synthesis and the bench, as
 `03_segment_count.rst <03_segment_count.rst>`_ records.

@@ -2,42 +2,44 @@
 
 The rotor engine is a deep-bar induction-machine rotor solver for a motor-emulation tester ASIC, in sky130 (sky130_fd_sc_hd cells and the kit's SRAMs) at 75 MHz. Every 150 cycles it advances one emulated machine by a 2.0 us model step: it converts the inverter's gate timestamps into volt-seconds, solves the stator with its transient inductance, solves the 28 rotor bars as ladders of four radial segments in four hardened `bar_group` partitions, sums their flux, updates torque, speed and angle, and sends a 64-bit word of phase currents, speed and torque to the DAC interface. A host loads tables, factors and parameters over an in-band packet link on its own clock.
 
-<img src="runs/rotor_engine_route.png" width="280" alt="Routed top level, run 33, which run 35 repeats">
+<img src="runs/rotor_engine_route.png" width="280" alt="Routed top level, run 39">
 
-## Release 1.0.1
+## Release 1.0.2
 
-Release 1.0.1 keeps the layout of release 1.0 and adds what chip integration asked of its hand-off: bench cases and proofs for the mutants that release 1.0 left alive, recorded release figures, worst-path excerpts, an SRAM access-time budget, and flow stages that rerun by the content of their inputs. Its databases are built from commit `3f3e58b` by one `make signoff` in a fresh clone on 12 threads (runs 34 and 35, `runs/17_release.rst`), with the same layout inputs as release 1.0 (`ce6c286`). Both levels came out equal to release 1.0: netlists, Liberty and LEF byte for byte, GDS and SPEF but for their dates, and every report figure. `bar_group` and `rotor_engine` each say SIGNOFF PASS there, and every own script passes. The release commit is `343a66e`, at which `signoff run --release` says SIGNOFF PASS at both levels on those databases, with the new bench cases on RTL and both netlists. The RTL is that of `b65e16b`. Figures come from runs 34 and 35 and equal those of runs 32 and 33; own checks are marked (own).
+Release 1.0.2 mends three faults of the top's RTL, settles points that the interface document and the specification left open, and lays the top out again. A parameter set that takes effect at a step start is now read from the step's first cycle, so FRICTION no longer reaches the net torque one step late. The gate-capture macro is armed with a run's first step, so a RUN taken while the last step after a STOP still runs no longer moves the windows. Either reset now closes the host port at once. Each fault has a bench case that fails on the RTL before the fix (`runs/18_release.rst`). The partition's layout inputs are those of release 1.0.1, and its run 36 repeats run 34. The top was laid out again from commit `1e58550`, and its third repair round was mended twice (`d89ffce`, `2e07ee1`) after sign-off found slew misses, giving run 39. Figures come from runs 36 and 39; own checks are marked (own).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| model step | at most 150 cycles | 134 cycles (`step_cycles`) | 34, 35 |
-| bench on RTL and on both final netlists | all pass | top 12 runs, partition 10 runs, all pass on RTL and in gate-level simulation (`343a66e`) | 34, 35 |
-| partition setup / hold, func | no negative slack | ss +0.122 / +0.413, tt +4.951 / +0.144, ff +5.852 / +0.062 ns | 34 |
-| partition setup / hold, shift | no negative slack | ss +8.352 / +0.413, tt +10.561 / +0.144, ff +11.473 / +0.062 ns | 34 |
-| top setup / hold, func | no negative slack | ss +0.242 / +0.380, tt +3.836 / +0.125, ff +4.712 / +0.048 ns | 35 |
-| top setup / hold, shift | no negative slack | ss +1.413 / +0.332, tt +7.546 / +0.112, ff +9.914 / +0.048 ns | 35 |
-| flat timing, both modes, ss and ff (own) | no negative slack | setup +0.122 ns (func ss), hold +0.048 ns (ff); boundary hold +0.078 ns; SRAM inputs +0.187 ns hold at ff | 34, 35 |
-| SRAM paths with arcs scaled to the corner (own, estimate) | no negative slack | read setup +2.378 ns, inputs +9.054 ns at ss; inputs +0.154 ns hold at ff | 34, 35 |
-| slew, slow corner | 0.75 ns | no miss at either level | 34, 35 |
-| load | Liberty limits | no miss at either level | 34, 35 |
-| SRAM clock pins against capture registers (own) | 0.5 ns | all 12 within 0.416 ns | 35 |
-| DRC, LVS, antennas | clean | clean at both levels; VDDA and VSSA on their own pins (`runs/lvs_analog_supplies.txt`) | 34, 35 |
-| outline goals | 662,700 and 7,317,820 um2 | 662,698 and 7,317,818 um2 | 34, 35 |
-| cells, utilization | | partition 26,691 at 57.8%, top 43,244 at 66.6% | 34, 35 |
-| power at tt, workload | | partition 19.9 mW; top 171.4 mW with its macros | 34, 35 |
-| mutants caught | 85%, control 70% | partition 29 of 30, control 16 of 20; top 29 of 30, control 17 of 20 (`343a66e`) | 34, 35 |
-| release 1.0's 10 mutant survivors (own) | | 1 caught by a new case, 5 proved equivalent, 1 proved with a stated gap (`formal/`), 3 ring enables open | 34, 35 |
+| model step | at most 150 cycles | 134 cycles (`step_cycles`) | 36, 39 |
+| bench on RTL and on both final netlists | all pass | top 12 runs, partition 10 runs, all pass on RTL and in gate-level simulation | 36, 39 |
+| partition setup / hold, func | no negative slack | ss +0.122 / +0.413, tt +4.951 / +0.144, ff +5.852 / +0.062 ns | 36 |
+| partition setup / hold, shift | no negative slack | ss +8.352 / +0.413, tt +10.561 / +0.144, ff +11.473 / +0.062 ns | 36 |
+| top setup / hold, func | no negative slack | ss +0.203 / +0.264, tt +3.815 / +0.084, ff +4.700 / +0.019 ns | 39 |
+| top setup / hold, shift | no negative slack | ss +0.795 / +0.264, tt +7.012 / +0.084, ff +9.584 / +0.019 ns | 39 |
+| flat timing, both modes, ss and ff (own) | no negative slack | setup +0.122 ns (func ss), hold +0.019 ns (ff); boundary hold +0.086 ns; SRAM inputs +0.185 ns hold at ff | 36, 39 |
+| SRAM paths with arcs scaled to the corner (own, estimate) | no negative slack | read setup +2.321 ns, inputs +9.538 ns at ss; inputs +0.152 ns hold at ff | 39 |
+| slew, slow corner | 0.75 ns | no miss at either level | 36, 39 |
+| load | Liberty limits | no miss at either level | 36, 39 |
+| SRAM clock pins against capture registers (own) | 0.5 ns | all 12 within 0.493 ns | 39 |
+| DRC, LVS, antennas | clean | clean at both levels; VDDA and VSSA on their own pins (`runs/lvs_analog_supplies.txt`) | 36, 39 |
+| outline goals | 662,700 and 7,317,820 um2 | 662,698 and 7,317,818 um2 | 36, 39 |
+| cells, utilization |  | partition 26,691 cells at 57.8% of its core; top 43,308 cells at 66.6% of its core with the macros, as sign-off counts (its own cells fill 15.8% of the 2,913,958 um2 beside the macros) | 36, 39 |
+| power at tt, workload |  | partition 19.9 mW; top 171.0 mW with its macros | 36, 39 |
+| mutants caught | 85%, control 70% | partition 29 of 30, control 16 of 20; top 29 of 30, control 17 of 20 | 36, 39 |
 
-The worst path of each check and level, with its ten worst endpoints, is in `runs/worst_paths_*.txt` (`make worst-paths`), and the specification's margin section says what limits each. `runs/signoff.csv` holds the figures of runs 32 and 33, written by `signoff run --record`, which runs 34 and 35 match.
+The worst path of each check and level, with its ten worst endpoints, is in `runs/worst_paths_*.txt` (`make worst-paths`). `runs/signoff.csv` holds the figures of runs 36 and 39, written by `signoff run --record`.
 
-Closed: specification, model, RTL of both levels, testbench, constraints, both levels to GDS with their repair rounds, sign-off at both levels, gate-level simulation, the scan chains, the hand-off views (`make handoff`), the integration notes, every own script (chains, clock balance, flat timing, scan flush, four-state reset, layout and floorplan checks, analog supply LVS, worst paths, SRAM budget), the factor-bit mutants (caught with a margin of 163 to 191 DAC words), five survivors proved equivalent by formal runs and a sixth with a stated gap, content keys for every flow stage (`runs/16_stage_keys.rst`), and the release record. The pending list is empty.
+Closed: specification, model, RTL of both levels, testbench, constraints, both levels to GDS with their repair rounds, sign-off at both levels, gate-level simulation, the scan chains, the hand-off views (`make handoff`), every own script (chains, clock balance, flat timing, scan flush, four-state reset, layout and floorplan checks, analog supply LVS, worst paths, SRAM budget), the factor-bit mutants, five survivors proved equivalent by formal runs and a sixth with a stated gap, content keys for every flow stage (`runs/16_stage_keys.rst`), and the release record. The pending list is empty. At `56b58ec`, `signoff run --release` says SIGNOFF PASS for `bar_group` (29 passed) and a whole `signoff run --record` says SIGNOFF PASS for `rotor_engine` (30 passed).
 
 Open:
 
 - Three partition mutants, the ring rotate enables stuck on, are not settled. The current ring's proof passes, but its bad case timed out after 20 minutes without a verdict, and the two scratch ring proofs do not close. The coupling count proof rests on each step start finding the partition idle, which is not proved (`doc/specification.rst`, Testbench and mutants). `formal/run.sh bar_group` exits non-zero for these.
-- SRAM timing at the slow and fast corners rests on the kit's typical-only views and is an estimate. With the SRAM arcs scaled as the standard cells scale (2.19 at ss, 0.41 at ff), every SRAM path still meets, and the SRAMs may take up to 3.17 ns from clock to output and 9.28 ns of setup at ss, and 0.131 ns of hold at ff (`runs/15_sram_budget.rst`, `make sram-budget`). The kit's other OpenRAM view gives 5.92 ns or more from clock to output at 100 C, which would fail every read port by 0.66 to 2.74 ns, so the memory's owner must confirm the slow-corner access time. This is the release's main risk.
-- The flow's functional SDC gives the SRAM hold checks an early derate of 1.10, which loosens their negative hold times by 6 ps. Sign-off, flat timing and the hand-off SDC read `constraints/rotor_engine_sram_hold.sdc` after it and use the views' own hold times. A derate of 0.90, which would tighten them, fails sign-off's constraint check, which counts any early check derate below one as relief. The flow's SDC keeps 1.10 so that the layout of release 1.0 is rebuilt unchanged.
-- The SRAM read capture registers are placed up to 974 um from the `dout` pins, and the longest read-back path spends 2.75 ns in repeaters. The read paths still keep 2.877 ns at ss.
+- SRAM timing at the slow and fast corners rests on the kit's typical-only views and is an estimate. With the SRAM arcs scaled as the standard cells scale (2.19 at ss, 0.41 at ff), every SRAM path still meets in run 39, and the SRAMs may take up to 3.12 ns from clock to output and 9.76 ns of setup at ss, and 0.129 ns of hold at ff (`make sram-budget`). The kit's other OpenRAM view gives 5.92 ns or more from clock to output at 100 C, above every read port's limit (3.12 to 5.36 ns), so the memory's owner must confirm the slow-corner access time. This is the release's main risk.
+- The SRAM read capture registers are placed up to 1,026 um from the `dout` pins in run 39. The read paths still keep 2.819 ns at ss.
+- The flow's functional SDC gives the SRAM hold checks an early derate of 1.10, which loosens their negative hold times by 6 ps. Sign-off, flat timing and the hand-off SDC read `constraints/rotor_engine_sram_hold.sdc` after it and use the views' own hold times. A derate of 0.90, which would tighten them, fails sign-off's constraint check, which counts any early check derate below one as relief. The flow's SDC keeps 1.10, since this release changes no constraint beyond what its faults need.
+- The release build is not one `make signoff` from a clean checkout: the partition was built at `6202776` and the top at `1e58550` in one clone, and the top's third repair round was run again at `d89ffce` and `2e07ee1` (`runs/18_release.rst`). Later commits change no input of the layout. A clean-checkout build of the release commit was not run.
+- The specification's figures of the floorplan, flat timing by port group, clock tree, worst paths and cells per unit, and the integration notes' power, drop, chain and SRAM limit figures, are still those of release 1.0's build (runs 32 and 33), as they say. This release's figures are in the table above, `runs/18_release.rst`, `runs/worst_paths_*.txt` and `runs/signoff.csv`.
+- The top's hold slack at ff is +0.019 ns at sign-off, down from +0.048 ns, after the third round's clock edits. The bench's port check that runs in every test closes the host port for only two `host_clk` edges after a main release; the full rule is checked in `reset_phases`, where one release phase in eight cannot show a port that opens one `clk` cycle early.
 
 ## Tools
 
@@ -68,7 +70,7 @@ It takes about 15 minutes. It runs `signoff run --only lock,design,bench,coverag
 
 ## Building
 
-`build/` holds every result and is not committed. Every flow step runs on 12 threads. Each ORFS stage and repair round reruns only when the content of its inputs changes (`runs/16_stage_keys.rst`), so a fresh checkout with a kept `build/` rebuilds nothing. Times are ranges over runs 32 to 35, built beside other work, and one clean checkout of `55e52e7` built alone on a machine of the same kind, whose `make signoff` took 316 minutes.
+`build/` holds every result and is not committed. Every flow step runs on 12 threads. Each ORFS stage and repair round reruns only when the content of its inputs changes (`runs/16_stage_keys.rst`), so a fresh checkout with a kept `build/` rebuilds nothing. Times are ranges over runs 32 to 37, built beside other work, and one clean checkout of `55e52e7` built alone on a machine of the same kind, whose `make signoff` took 316 minutes.
 
 | target | result | time |
 | --- | --- | --- |
@@ -76,7 +78,7 @@ It takes about 15 minutes. It runs `signoff run --only lock,design,bench,coverag
 | `make bar_group-eco` | three repair rounds on the routed partition | 20 to 23 minutes |
 | `make bar_group-abstract` | partition LEF and Liberty at each corner, one corner per session | 1 minute |
 | `make rotor_engine-final` | top to GDS, with the partition's views | 56 to 65 minutes |
-| `make rotor_engine-eco` | three repair rounds on the routed top: extraction at each corner, repair, own edits in the third, reroute, GDS | 33 to 36 minutes |
+| `make rotor_engine-eco` | three repair rounds on the routed top: extraction at each corner, repair, own edits in the third, reroute, GDS | 33 to 51 minutes |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF at three corners and SDC per mode of both levels in `build/handoff/` (listed in `doc/integration.rst`) | 2 to 5 minutes |
 | `make signoff` | both levels from a clean checkout, then `signoff run` at both levels and the own scripts (`scripts/signoff_all.sh`) | 192 to 316 minutes |
 | `make worst-paths` | worst-path excerpts of both levels and the flat design in `runs/` (`RUN=` names the run in their heads) | 3 to 4 minutes |
