@@ -131,7 +131,9 @@ step                   result
 ``rotor_engine``       run 39 at ``2e07ee1``, ``signoff run --record``: SIGNOFF PASS,
                        30 passed; not applicable: frozen, rebuilt, faults, record.
                        Mutants 29 of 30, control 17 of 20, survivors 2, 90, 104 and
-                       107, as before.
+                       107, as before. ``signoff run --release`` at ``b416321`` passed
+                       every check up to lvs; its drc had not ended when the release
+                       landed, so it gave no verdict.
 chains (own)           pass: chains 8 to 11 of 4,983 flops, chain 11 of 299
 clock balance (own)    pass at slow and fast: every SRAM pin within 0.493 ns of its
                        capture registers (limit 0.5 ns), gate_capture within 0.508 ns

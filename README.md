@@ -29,7 +29,7 @@ Release 1.0.2 mends three faults of the top's RTL, settles points that the inter
 
 The worst path of each check and level, with its ten worst endpoints, is in `runs/worst_paths_*.txt` (`make worst-paths`). `runs/signoff.csv` holds the figures of runs 36 and 39, written by `signoff run --record`.
 
-Closed: specification, model, RTL of both levels, testbench, constraints, both levels to GDS with their repair rounds, sign-off at both levels, gate-level simulation, the scan chains, the hand-off views (`make handoff`), every own script (chains, clock balance, flat timing, scan flush, four-state reset, layout and floorplan checks, analog supply LVS, worst paths, SRAM budget), the factor-bit mutants, five survivors proved equivalent by formal runs and a sixth with a stated gap, content keys for every flow stage (`runs/16_stage_keys.rst`), and the release record. The pending list is empty. At `56b58ec`, `signoff run --release` says SIGNOFF PASS for `bar_group` (29 passed) and a whole `signoff run --record` says SIGNOFF PASS for `rotor_engine` (30 passed).
+Closed: specification, model, RTL of both levels, testbench, constraints, both levels to GDS with their repair rounds, sign-off at both levels, gate-level simulation, the scan chains, the hand-off views (`make handoff`), every own script (chains, clock balance, flat timing, scan flush, four-state reset, layout and floorplan checks, analog supply LVS, worst paths, SRAM budget), the factor-bit mutants, five survivors proved equivalent by formal runs and a sixth with a stated gap, content keys for every flow stage (`runs/16_stage_keys.rst`), and the release record. The pending list is empty. `signoff run --release` says SIGNOFF PASS for `bar_group` (29 passed, at `d89ffce`), and a whole `signoff run --record` at `2e07ee1` says SIGNOFF PASS for `rotor_engine` (30 passed). A `signoff run --release` of the top at `b416321` had passed every check but drc when this release landed, and its verdict is not recorded.
 
 Open:
 
