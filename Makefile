@@ -166,19 +166,23 @@ build/bar_group/stamps/eco3.done: build/bar_group/stamps/eco3.key build/bar_grou
 # The top's round extracts both corners with the kit's own rules and repairs slew and load with
 # margins, since antenna diodes after the last repair loaded nets beyond the slew limit, and
 # the flow's own extraction read setup 0.19 ns better than sign-off's. It first buffers the
-# partition inputs whose met4 wires break the antenna ratio.
+# partition inputs whose met4 wires break the antenna ratio. Every round gives each cell that
+# repair puts on a partition output a diode beside it, as global route did for the others.
 ROTOR_ENGINE_ECO = $(ROTOR_ENGINE)
 ROTOR_ENGINE_ECO1 = build/rotor_engine/results/sky130hd/rotor_engine/eco1
 ROTOR_ENGINE_ECO2 = build/rotor_engine/results/sky130hd/rotor_engine/eco2
 ROTOR_ENGINE_FINAL = build/rotor_engine/results/sky130hd/rotor_engine/eco3
 TOP_ECO_SOURCES = flow/lib/extract.tcl flow/lib/route_eco.tcl flow/lib/route_retry.tcl flow/rotor_engine/eco_setup.tcl \
-  flow/rotor_engine/setup.tcl
+  flow/rotor_engine/setup.tcl flow/rotor_engine/partition_diodes.tcl
 ROTOR_ENGINE_ECO1_ENV = ECO_SETUP_TCL=flow/rotor_engine/eco_setup.tcl ECO_EDIT_TCL=flow/rotor_engine/antenna_eco.tcl \
+  ECO_DIODE_TCL=flow/rotor_engine/partition_diodes.tcl \
   ECO_CORNER_SPEF=1 ECO_SETUP_MARGIN=0.2 ECO_DESIGN_ARGS="-slew_margin 20 -cap_margin 10"
 ROTOR_ENGINE_ECO2_ENV = ECO_SETUP_TCL=flow/rotor_engine/eco_setup.tcl ECO_CORNER_SPEF=1 \
+  ECO_DIODE_TCL=flow/rotor_engine/partition_diodes.tcl \
   ECO_SETUP_MARGIN=0.2 ECO_DESIGN_ARGS="-slew_margin 20 -cap_margin 10"
 ROTOR_ENGINE_ECO3_ENV = ECO_SETUP_TCL=flow/rotor_engine/eco_setup.tcl ECO_EDIT_TCL=flow/rotor_engine/eco_edits.tcl \
   ECO_CORNER_SPEF=1 ECO_ANTENNA_BUFFER_TCL=flow/rotor_engine/antenna_eco.tcl \
+  ECO_DIODE_TCL=flow/rotor_engine/partition_diodes.tcl \
   ECO_SETUP_MARGIN=0.2 ECO_DESIGN_ARGS="-slew_margin 20 -cap_margin 10"
 
 $(eval $(call round_key,rotor_engine,eco1,final,$(TOP_ECO_SOURCES) flow/rotor_engine/antenna_eco.tcl,$(ROTOR_ENGINE_ECO1_ENV)))

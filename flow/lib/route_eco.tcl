@@ -65,6 +65,11 @@ set moves [expr {[env_var_exists_and_non_empty ECO_TIMING_ARGS] ? $::env(ECO_TIM
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose {*}$moves
 repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
+# Add the level's diodes for the cells that repair put on its nets
+if {[env_var_exists_and_non_empty ECO_DIODE_TCL]} {
+  source $::env(ECO_DIODE_TCL)
+}
+
 # Legalize only the new and resized cells
 # Tie cells stay free, because the legalizer keeps their padding only where it may move them.
 set locked {}

@@ -98,5 +98,5 @@ export MIN_CLK_ROUTING_LAYER = met3
 export PRE_GLOBAL_ROUTE_TCL = flow/rotor_engine/route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export POST_GLOBAL_ROUTE_TCL = flow/lib/antenna.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/rotor_engine/antenna.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
