@@ -24,8 +24,10 @@
 #    (limit 150 ps). Each register clock pin over the target moves to the nearest leaf net whose
 #    buffer is at most 150 um away and clocks within 0.15 ns of its own, with the diodes beside it,
 #    or else gets a clkbuf_4 of its own beside it.
-# The edits run in the order 1, 5, 2, 6, 3, 4, so that edit 3 balances the SRAM clock pins against
-# the capture registers as edit 6 leaves them.
+# 7. Port register skew: the last flop of a scan chain, which drives its scan_out port, sat
+#    0.516 ns after the mean clock arrival at the slow corner (limit 0.5 ns).
+# The edits run in the order 1, 5, 2, 6, 7, 3, 4, so that edit 3 balances the SRAM clock pins
+# against the capture registers as edits 6 and 7 leave them.
 # ECO_EDIT_DRY_RUN=1 reports what would change and edits nothing.
 
 set edit_block [ord::get_db_block]
@@ -330,6 +332,108 @@ foreach entry [lsort -real -decreasing -index 1 $sinks] {
   }
 }
 utl::info FLW 988 "ECO edits: $moved_sinks register clock pins moved, $sink_buffers buffered"
+
+# 7. Bring late port registers back to the mean
+# Sign-off holds every register on a port path within 0.5 ns of the mean clock arrival. The
+# last flop of chain 8 (u_mech_model/rotor_flux_alpha[0], which drives scan_out[8]) and
+# angle_write read 0.516 and 0.519 ns after it once the partitions' outputs had their diodes.
+# Each register at a port of clk, held to 0.42 ns here since the round's arrivals carry the 5%
+# late derate, moves to the leaf net within 300 um whose buffer brings it nearest the mean,
+# with the diodes beside it. The test controls are left out, as functional sign-off holds them.
+set port_target 0.42
+set port_reach 300000
+set register_cells [all_registers -clock [get_clocks clk] -cells]
+set arrivals {}
+foreach pin [get_pins -of_objects $register_cells -filter "is_clock==1"] {
+  set value [edit_arrival $pin]
+  if {$value ne ""} {
+    lappend arrivals $value
+  }
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set clock_outputs [get_ports {dac_valid dac_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
+  scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+set clock_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+  scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set port_cells [concat [get_fanin -to $clock_outputs -startpoints_only -only_cells] \
+  [get_fanout -from $clock_inputs -endpoints_only -only_cells]]
+set register_names {}
+foreach cell $register_cells {
+  dict set register_names [get_full_name $cell] 1
+}
+
+set moved_ports 0
+set port_names {}
+foreach cell $port_cells {
+  set name [get_full_name $cell]
+  if {![dict exists $register_names $name] || [dict exists $port_names $name]
+      || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+    continue
+  }
+  dict set port_names $name 1
+  set pin [get_pins -of_objects $cell -filter "is_clock==1"]
+  set own [edit_arrival $pin]
+  if {$own eq "" || abs($own - $mean) <= $port_target} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set old_net [$iterm getNet]
+  set old_driver ""
+  foreach other [$old_net getITerms] {
+    if {[$other isOutputSignal]} {
+      set old_driver $other
+    }
+  }
+  if {$old_driver eq ""} {
+    continue
+  }
+  set wire_delay [expr {$own - [edit_arrival [get_pins "[[$old_driver getInst] getName]/[[$old_driver getMTerm] getName]"]]}]
+  lassign [edit_center [$iterm getInst]] sink_x sink_y
+  set best ""
+  set best_offset [expr {abs($own - $mean)}]
+  dict for {driver leaf} $leaves {
+    lassign $leaf net x y
+    if {$net eq $old_net || abs($x - $sink_x) + abs($y - $sink_y) >= $port_reach
+        || [edit_net_slew [get_nets [$net getName]]] > 0.15} {
+      continue
+    }
+    set arrival [edit_arrival [get_pins "[$driver getName]/X"]]
+    if {$arrival eq ""} {
+      continue
+    }
+    set offset [expr {abs($arrival + $wire_delay - $mean)}]
+    if {$offset < $best_offset} {
+      set best [list $driver $net $offset]
+      set best_offset $offset
+    }
+  }
+  if {$best eq "" || $best_offset > $port_target - 0.1} {
+    utl::info FLW 992 [format "ECO edits: port register %s at %+.3f ns from the mean has no leaf within reach" \
+      $name [expr {$own - $mean}]]
+    continue
+  }
+  lassign $best driver net offset
+  set diodes {}
+  foreach other [$old_net getITerms] {
+    set other_inst [$other getInst]
+    if {[string match sky130_fd_sc_hd__diode_* [[$other_inst getMaster] getName]]} {
+      lassign [edit_center $other_inst] x y
+      if {abs($x - $sink_x) + abs($y - $sink_y) < 10000} {
+        lappend diodes $other
+      }
+    }
+  }
+  incr moved_ports
+  utl::info FLW 993 [format "ECO edits: port register %s at %+.3f ns from the mean moves from %s to %s, %+.3f ns, with %d diodes" \
+    $name [expr {$own - $mean}] [$old_net getName] [$net getName] [expr {$offset}] [llength $diodes]]
+  if {!$dry_run} {
+    foreach moved [list $iterm {*}$diodes] {
+      $moved disconnect
+      $moved connect $net
+    }
+  }
+}
+utl::info FLW 994 [format "ECO edits: mean clock arrival %.3f ns, %d port registers moved" $mean $moved_ports]
 
 # 3. Delay early SRAM clock pins
 proc edit_capture_registers {pins} {
