@@ -426,9 +426,20 @@ worst-paths:
 sram-budget:
 	scripts/sram_budget.sh build/sram_budget
 
+# Antenna ratios across macro edges on the final GDS of both levels, which sign-off's check sees
+# only through the macros' LEF
+.PHONY: antenna-gds
+antenna-gds:
+	mkdir -p build/antenna_gds
+	$(PYTHON_EXE) scripts/antenna_gds.py $(BAR_GROUP_FINAL)/6_final.gds bar_group \
+	  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef build/antenna_gds/bar_group.rpt 3
+	$(PYTHON_EXE) scripts/antenna_gds.py $(ROTOR_ENGINE_FINAL)/6_final.gds rotor_engine \
+	  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef build/antenna_gds/rotor_engine.rpt 3
+
 # Each own script must fail on its bad cases
 signoff-cases:
 	scripts/sram_budget_cases.sh build/sram_budget/cases
+	scripts/antenna_gds_cases.sh build/antenna_gds/cases
 	scripts/signoff_checks_cases.sh
 	scripts/worst_paths.sh --cases
 	scripts/flat_timing_cases.sh
