@@ -73,6 +73,10 @@ def parse_pwl(layer, keyword, words):
     table = [(float(area), float(ratio)) for area, ratio in points]
     if any(later[0] <= earlier[0] for earlier, later in zip(table, table[1:])):
         raise Failure(f"{keyword} of {layer} has diffusion areas out of order: '{text}'")
+
+    # Require rising ratios, since nets under the table's lowest ratio are dropped unmeasured
+    if any(later[1] < earlier[1] for earlier, later in zip(table, table[1:])):
+        raise Failure(f"{keyword} of {layer} has a falling ratio: '{text}'")
     return table
 
 
@@ -131,38 +135,50 @@ def read_rules(path):
 
 
 def limit(table, diffusion):
-    """Evaluate the PWL table, holding the end ratios outside its diffusion range."""
-    if diffusion <= table[0][0]:
+    """Evaluate the PWL table at a diffusion area."""
+    if diffusion <= table[0][0] or len(table) == 1:
         return table[0][1]
     for (area0, ratio0), (area1, ratio1) in zip(table, table[1:]):
         if diffusion <= area1:
-            return ratio0 + (ratio1 - ratio0) * (diffusion - area0) / (area1 - area0)
-    return table[-1][1]
+            break
+
+    # Extend the last segment beyond the table, as OpenROAD's checker does, because a supply
+    # net's diffusion runs to thousands of um2 and a held end ratio would fail it on decap gates
+    return ratio0 + (ratio1 - ratio0) * (diffusion - area0) / (area1 - area0)
 
 
 # Per-net measurement
 
-def expression(layer, copy_gates):
-    """Build the per-net expression, which keeps nets whose ratio exceeds the table's lowest limit."""
-    metal = "perimeter * thickness" if layer in ROUTING else "area"
-    over = "(g > 0) && (m > lowest * g)"
-    text = (f"var g = area(gate); var m = {metal}; put('gate', g); put('metal', m); "
+def expression(cut, copy_gates):
+    """Build the per-net expression, which keeps nets over the lowest ratio of either table."""
+    text = ("var g = area(gate); var s = perimeter * thickness; put('gate', g); put('side', s); "
             "put('diff', area(diff)); put('net', net.qname); put('cluster', net.cluster_id); ")
+    over = "(s > lowest * g)"
+    if cut:
+        text += "var c = area(cut); put('cut', c); "
+        over = "((s > lowest * g) || (c > lowest_cut * g))"
+    over = f"(g > 0) && {over}"
     if copy_gates:
         return text + f"skip(true); {over} && copy(layer=gate)"
     return text + f"skip(!({over}))"
 
 
-def measure(l2n, layer, primary, gate, diffusion, rule, copy_gates=False):
-    """Return the output polygons, with their properties, of nets over the lowest limit on one layer."""
-    variables = {"thickness": rule["thickness"] or 0.0, "lowest": min(ratio for _, ratio in rule["table"])}
-    output = l2n.evaluate_nets(primary, {"gate": gate, "diff": diffusion}, expression(layer, copy_gates), variables)
+def measure(l2n, regions, rules, level, cut, copy_gates=False):
+    """Return the metal (or gate) polygons, with their properties, of the nets over the lowest ratio."""
+    variables = {"thickness": rules[level]["thickness"], "lowest": min(ratio for _, ratio in rules[level]["table"])}
+    secondary = {"gate": regions["gate"], "diff": regions["sdiff"]}
+    keys = ["gate", "side", "diff", "net", "cluster"]
+    if cut:
+        variables["lowest_cut"] = min(ratio for _, ratio in rules[cut]["table"])
+        secondary["cut"] = regions[cut]
+        keys.append("cut")
+    output = l2n.evaluate_nets(regions[level], secondary, expression(cut, copy_gates), variables)
     shapes = []
     for polygon in output.each():
         properties = polygon.properties()
-        for key in ("gate", "metal", "diff", "net", "cluster"):
+        for key in keys:
             if key not in properties:
-                raise Failure(f"{layer}: net measurement gave a shape without '{key}' ({properties})")
+                raise Failure(f"{level}: net measurement gave a shape without '{key}' ({properties})")
         shapes.append((db.Polygon(polygon), properties))
     return shapes
 
@@ -204,6 +220,7 @@ def self_test(rules):
         "poly": [(0.4, -0.3, 0.6, 1.7)],
         "licon": [(0.415, 1.415, 0.585, 1.585)],
         "li1": [(0.3, 1.3, 100.3, 1.7)],
+        "mcon": [(50.415, 1.415, 50.585, 1.585)],
     }
     indexes = {}
     for name, (number, datatype) in DRAWING.items():
@@ -214,12 +231,13 @@ def self_test(rules):
     regions = {name: db.Region(cell.begin_shapes_rec(index), dss) for name, index in indexes.items()}
     regions["gate"] = regions["poly"] & regions["diff"]
     regions["sdiff"] = (regions["diff"] + regions["tap"]) - regions["poly"]
-    l2n = extractor(dss, regions, "li1", False)
-    shapes = measure(l2n, "li1", regions["li1"], regions["gate"], regions["sdiff"], rules["li1"])
+    l2n = extractor(dss, regions, "li1", True)
+    shapes = measure(l2n, regions, rules, "li1", "mcon")
     expected_side = 2 * (100.0 + 0.4) * rules["li1"]["thickness"]
     if (len(shapes) != 1 or abs(shapes[0][1]["gate"] - 0.2) > 1e-6
-            or abs(shapes[0][1]["metal"] - expected_side) > 1e-6):
-        raise Failure(f"self test: expected one li1 piece of gate 0.2 um2 and side {expected_side:.3f} um2, "
+            or abs(shapes[0][1]["side"] - expected_side) > 1e-6 or abs(shapes[0][1]["cut"] - 0.0289) > 1e-6):
+        raise Failure(f"self test: expected one li1 piece of gate 0.2 um2, side {expected_side:.3f} um2 "
+                      "and mcon 0.0289 um2, "
                       f"measured {[properties for _, properties in shapes]}")
 
 
@@ -428,53 +446,65 @@ def run(arguments):
     rows = []
     violations = []
     for level in ROUTING:
-        if level in empty:
-            progress(f"{level}: empty, not measured")
-            rows.append((level, "empty", 0, 0, 0.0))
-            continue
         cut = CUT_ABOVE.get(level)
-        with_cut = cut is not None and cut not in empty
+        if cut in empty:
+            cut = None
+        if level in empty:
+            for layer in (level, CUT_ABOVE.get(level)):
+                if layer:
+                    progress(f"{layer}: empty, not measured")
+                    rows.append((layer, "empty", 0, 0, 0.0))
+            continue
         begun = time.time()
-        l2n = extractor(dss, regions, level, with_cut)
+        l2n = extractor(dss, regions, level, cut is not None)
         netlist = l2n.netlist()
         nets = sum(1 for circuit in netlist.each_circuit() for _ in circuit.each_net())
         if nets == 0:
             raise Failure(f"{level}: extraction gave no nets")
+        progress(f"{level}: {nets} nets up to {level} extracted in {time.time() - begun:.0f} s")
 
-        for layer in [level] + ([cut] if with_cut else []):
-            candidates = measure(l2n, layer, regions[layer], regions["gate"], regions["sdiff"], rules[layer])
-            groups = {}
-            for polygon, properties in candidates:
-                ratio = properties["metal"] / properties["gate"]
+        # Judge each candidate on the metal and on the cut above it
+        measured = time.time()
+        groups = {}
+        for polygon, properties in measure(l2n, regions, rules, level, cut):
+            for layer, area in ((level, properties["side"]), (cut, properties.get("cut"))):
+                if layer is None:
+                    continue
+                ratio = area / properties["gate"]
                 allowed = limit(rules[layer]["table"], properties["diff"])
                 if ratio <= allowed:
                     continue
                 kind, macro = scope_of(layout, netlist, arguments.top, properties["net"],
                                        properties["cluster"], polygon.bbox())
-                key = (properties["net"], properties["cluster"], kind, macro["name"] if macro else None)
+                key = (layer, properties["net"], properties["cluster"], kind, macro["name"] if macro else None)
                 group = groups.setdefault(key, {
-                    "net": properties["net"], "layer": layer, "ratio": ratio, "limit": allowed, "gate": properties["gate"],
-                    "metal": properties["metal"], "diff": properties["diff"], "kind": kind,
+                    "net": properties["net"], "layer": layer, "ratio": ratio, "limit": allowed,
+                    "gate": properties["gate"], "metal": area, "diff": properties["diff"], "kind": kind,
                     "macro": macro, "polygons": [], "gates": [],
                 })
                 group["polygons"].append(polygon)
 
-            if groups:
-                by_net = {}
-                for key, group in groups.items():
-                    by_net.setdefault(key[:2], []).append(group)
-                for polygon, properties in measure(l2n, layer, regions[layer], regions["gate"],
-                                                   regions["sdiff"], rules[layer], copy_gates=True):
-                    for group in by_net.get((properties["net"], properties["cluster"]), []):
-                        if group["kind"] != "inside" or group["macro"] is layout.macro_at(polygon.bbox()):
-                            group["gates"].append(polygon)
-            violations.extend(groups.values())
-            rows.append((layer, "measured", nets, len(groups), time.time() - begun))
-            progress(f"{layer}: {nets} nets, {len(groups)} over the limit, "
-                     f"{time.time() - begun:.0f} s, peak {peak_memory():.1f} GB")
-        if cut is not None and not with_cut:
-            rows.append((cut, "empty", 0, 0, 0.0))
-            progress(f"{cut}: empty, not measured")
+        # Collect the gates of the violating nets
+        if groups:
+            by_net = {}
+            for key, group in groups.items():
+                by_net.setdefault(key[1:3], []).append(group)
+            for polygon, properties in measure(l2n, regions, rules, level, cut, copy_gates=True):
+                for group in by_net.get((properties["net"], properties["cluster"]), []):
+                    if group["kind"] != "inside" or group["macro"] is layout.macro_at(polygon.bbox()):
+                        group["gates"].append(polygon)
+        violations.extend(groups.values())
+
+        seconds = time.time() - measured
+        for layer in (level, cut):
+            if layer is None:
+                continue
+            over = sum(1 for key in groups if key[0] == layer)
+            rows.append((layer, "measured", nets, over, time.time() - begun))
+            progress(f"{layer}: {over} over the limit, {seconds:.0f} s, peak {peak_memory():.1f} GB")
+        if CUT_ABOVE.get(level) and cut is None:
+            rows.append((CUT_ABOVE[level], "empty", 0, 0, 0.0))
+            progress(f"{CUT_ABOVE[level]}: empty, not measured")
         l2n._destroy()
 
     # Count the placements of nets that lie inside a cell below the top
@@ -534,9 +564,9 @@ def write_report(arguments, layout, rules, rows, violations, elapsed):
              f"Run time {elapsed:.0f} s, peak memory {peak_memory():.1f} GB, {arguments.threads} threads", "",
              "Each piece joins the shapes of every layer up to the measured one. Its ratio is side area",
              "(perimeter times THICKNESS) or cut area over the gate area on it, and its limit is the layer's",
-             "PWL table at the source and drain diffusion on it, held at the end values outside the table.",
+             "PWL table at the source and drain diffusion on it, its last segment extended beyond the table.",
              "Pieces without a gate are not judged.", "",
-             f"{'Layer':8}{'Limit table':44}{'Nets':>10}{'Over':>8}{'Time (s)':>10}"]
+             f"{'Layer':8}{'Limit table':44}{'Nets':>10}{'Over':>8}{'Level (s)':>10}"]
     for layer, state, nets, over, seconds in rows:
         table = " ".join(f"({area:g} {ratio:g})" for area, ratio in rules[layer]["table"])
         if state == "empty":

@@ -42,11 +42,11 @@ judge met4_driver $? 1 "^VIOLATION met3 ratio 802\.4 limit 400\.0 .*\| top \|.*\
 
 # Diode of 0.25 um2 beside the gate lifts the met3 limit to 2609 + (0.25 - 0.0225) x 8991 / 22.4775 = 2700
 measure diode
-judge diode $? 0 "^antenna_gds: met3: [0-9]+ nets, 0 over the limit" "^PASS antenna_gds: 0 violations"
+judge diode $? 0 "^antenna_gds: met3: 0 over the limit" "^PASS antenna_gds: 0 violations"
 
 # Driver drain of 1.0 um2 joined on met2, so the met3 piece has a limit of 3000
 measure met2_driver
-judge met2_driver $? 0 "^antenna_gds: met3: [0-9]+ nets, 0 over the limit" "^PASS antenna_gds: 0 violations"
+judge met2_driver $? 0 "^antenna_gds: met3: 0 over the limit" "^PASS antenna_gds: 0 violations"
 
 # Gate inside a child cell, its landing merged into the parent's long wire, same 802.4
 measure child_gate
