@@ -329,3 +329,48 @@ SRAM hold checks at ff by 6 ps. The fast ratio tightens them instead, to
 The analysis leaves out the SRAM output transitions (they stay at the view's
 2 to 16 ps), shift mode, and the SRAM minimum period and pulse width, which
 scaled by 2.19 come to 4.28 and 2.14 ns against 13.333 and 6.667 ns.
+
+Antenna ratios across macro edges
+---------------------------------
+
+Sign-off's antenna check sees ``bar_group``, the SRAMs and ``gate_capture``
+only through their LEF, so it cannot judge a piece of a net whose gate lies on
+one side of a macro edge and whose metal lies on the other.
+``scripts/antenna_gds.py`` measures the technology LEF's partial antenna
+ratios on the merged GDS, macro contents included, and ``make antenna-gds``
+runs it on the final GDS of both levels. It stands beside sign-off's check and
+does not replace it.
+
+For each routing layer, a piece is a set of shapes connected through that
+layer and the layers below it, down to poly and diffusion. Its ratio is the
+side area on that layer (perimeter times THICKNESS) over the area of poly on
+diffusion in the piece, and for the cut layer above it the cut area over the
+same gate area. The limit is the layer's ANTENNADIFFSIDEAREARATIO or
+ANTENNADIFFAREARATIO table at the source and drain diffusion in the piece, so
+a driver or a diode counts only from the layer that joins it. Beyond the
+table's last point the last segment is extended, as OpenROAD's checker does.
+Pieces without a gate are not judged.
+
+The report lists every violation with its ratio, limit, location, net and gate
+pins, and says whether the piece lies inside one macro instance, crosses a
+macro edge or lies in the top alone. A piece inside a kit SRAM is listed in a
+section of its own and does not fail the check, because that layout is the
+kit's. ``scripts/antenna_gds_cases.sh`` runs the check on seven small layouts
+and two bad inputs, each with its expected ratio or failure line.
+
+======================  ==========  =====================================  ========  ======
+layout                  violations  closest to its limit                   run time  memory
+======================  ==========  =====================================  ========  ======
+``bar_group`` (eco3)    0           met3 356.6 of 400 (``net4731``)        106 s     0.65 GB
+======================  ==========  =====================================  ========  ======
+
+The partition's figures agree with OpenROAD's ``check_antennas`` on the same
+database, which also finds no violation, to within 0.05 on every net compared.
+Run times are on three threads.
+
+Note that the check reads drawing layers only. The partition's met3 pins are
+drawn only partly on the drawing layer (58% of their area is pin purpose
+alone), so a top-level wire that ends on a part of a pin outside the
+partition's own wire is not joined to it in the GDS and is measured as two
+pieces. ``gate_capture`` is empty in the GDS, so a top-level piece that ends
+on one of its outputs counts no diffusion.
