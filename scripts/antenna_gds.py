@@ -42,6 +42,7 @@ SRAM_CELL = "sky130_sram_"
 NAME_PROPERTY = 1
 DETAILED = 500
 GATES_NAMED = 3
+GATES_LOOKED_UP = 24
 
 
 class Failure(Exception):
@@ -524,10 +525,11 @@ def run(arguments):
             continue
         metal = CUT_BELOW.get(item["layer"], item["layer"])
         item["name"] = layout.net_name(metal, item["polygons"])
-        for gate in item["gates"][:GATES_NAMED]:
+        for gate in item["gates"][:GATES_LOOKED_UP]:
             pin, cell = layout.gate_pin(gate)
-            if cell:
-                item["pins"].append(f"{pin or arguments.top} ({cell})")
+            name = f"{pin or arguments.top} ({cell})"
+            if cell and name not in item["pins"]:
+                item["pins"].append(name)
 
     return write_report(arguments, layout, rules, rows, violations, time.time() - started)
 
@@ -541,16 +543,16 @@ def describe(item, dbu):
             box += polygon.bbox()
     circuit = item["net"].rsplit(":", 1)[0]
     placed = f" | in each of {item['placements']} placements of {circuit}" if item["placements"] != 1 else ""
-    pins = ", ".join(item["pins"])
-    more = len(item["gates"]) - len(item["pins"])
-    if more > 0:
-        pins += f"{', ' if pins else ''}{more} more"
+    pins = ", ".join(item["pins"][:GATES_NAMED])
+    if len(item["pins"]) > GATES_NAMED:
+        pins += f" and {len(item['pins']) - GATES_NAMED} more"
+    pins = f"{pins or '-'} ({len(item['gates'])} gate shapes)"
     return (f"{item['layer']} ratio {item['ratio']:.1f} limit {item['limit']:.1f} "
             f"gate {item['gate']:.4f} um2 {metal} {item['metal']:.3f} um2 diffusion {item['diff']:.4f} um2 "
             f"| {scope_text(item['kind'], item['macro'])} "
             f"| at {at.x * dbu:.3f} {at.y * dbu:.3f} "
             f"| wire {box.left * dbu:.3f} {box.bottom * dbu:.3f} {box.right * dbu:.3f} {box.top * dbu:.3f} "
-            f"| net {item['name'] or '-'} | gates {pins or '-'}{placed}")
+            f"| net {item['name'] or '-'} | gates {pins}{placed}")
 
 
 def write_report(arguments, layout, rules, rows, violations, elapsed):
