@@ -303,11 +303,16 @@ class Layout:
         """Return the macro that a subcircuit of the top circuit stands for, if any."""
         disp = subcircuit.trans.disp
         circuit = subcircuit.circuit_ref().name
-        for macro in self.macros:
-            if ((circuit == macro["cell"] or circuit.startswith(macro["cell"] + "$"))
-                    and abs(macro["disp"][0] * self.dbu - disp.x) < 1e-3
+        cells = [macro for macro in self.macros
+                 if circuit == macro["cell"] or circuit.startswith(macro["cell"] + "$")]
+        for macro in cells:
+            if (abs(macro["disp"][0] * self.dbu - disp.x) < 1e-3
                     and abs(macro["disp"][1] * self.dbu - disp.y) < 1e-3):
                 return macro
+
+        # Stop rather than call a piece top-only when a macro's subcircuit cannot be placed
+        if cells:
+            raise Failure(f"subcircuit of {circuit} at {disp} matches no instance of {cells[0]['cell']}")
         return None
 
     def probe(self, layer, box):
@@ -393,16 +398,21 @@ def scope_of(layout, netlist, top_name, qname, cluster, box):
     net = circuit.net_by_cluster_id(cluster) if circuit else None
     if net is None:
         raise Failure(f"net {qname} (cluster {cluster}) is missing from the extracted netlist")
+    macros = []
     for pin in net.each_subcircuit_pin():
         macro = layout.macro_of_subcircuit(pin.subcircuit())
-        if macro:
-            return "across", macro
+        if macro and macro not in macros:
+            macros.append(macro)
+    if macros:
+        return "across", macros
     return "top", None
 
 
 def scope_text(kind, macro):
     if kind == "top":
         return "top"
+    if kind == "across":
+        return "across " + ", ".join(f"{each['name']} ({each['cell']})" for each in macro)
     return f"{kind} {macro['name']} ({macro['cell']})"
 
 
@@ -477,7 +487,7 @@ def run(arguments):
                     continue
                 kind, macro = scope_of(layout, netlist, arguments.top, properties["net"],
                                        properties["cluster"], polygon.bbox())
-                key = (layer, properties["net"], properties["cluster"], kind, macro["name"] if macro else None)
+                key = (layer, properties["net"], properties["cluster"], kind, scope_text(kind, macro))
                 group = groups.setdefault(key, {
                     "net": properties["net"], "layer": layer, "ratio": ratio, "limit": allowed,
                     "gate": properties["gate"], "metal": area, "diff": properties["diff"], "kind": kind,
