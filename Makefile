@@ -427,14 +427,15 @@ sram-budget:
 	scripts/sram_budget.sh build/sram_budget
 
 # Antenna ratios across macro edges on the final GDS of both levels, which sign-off's check sees
-# only through the macros' LEF
+# only through the macros' LEF. gate_capture has no layout, so its abstract gives its pins.
 .PHONY: antenna-gds
 antenna-gds:
 	mkdir -p build/antenna_gds
 	$(PYTHON_EXE) scripts/antenna_gds.py $(BAR_GROUP_FINAL)/6_final.gds bar_group \
 	  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef build/antenna_gds/bar_group.rpt 3
 	$(PYTHON_EXE) scripts/antenna_gds.py $(ROTOR_ENGINE_FINAL)/6_final.gds rotor_engine \
-	  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef build/antenna_gds/rotor_engine.rpt 3
+	  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef build/antenna_gds/rotor_engine.rpt 3 \
+	  --abstract views/gate_capture.lef
 
 # Each own script must fail on its bad cases
 signoff-cases:

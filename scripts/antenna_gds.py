@@ -35,11 +35,13 @@ DRAWING = {
     "met5": (72, 20),
 }
 LABEL = {"li1": (67, 5), "met1": (68, 5), "met2": (69, 5), "met3": (70, 5), "met4": (71, 5), "met5": (72, 5)}
+PIN = {"li1": (67, 16), "met1": (68, 16), "met2": (69, 16), "met3": (70, 16), "met4": (71, 16), "met5": (72, 16)}
 REQUIRED = ["diff", "poly", "licon", "li1"]
 
 STANDARD_CELL = "sky130_fd_sc_hd__"
 SRAM_CELL = "sky130_sram_"
 NAME_PROPERTY = 1
+ABSTRACT_SCALE = 100.0
 DETAILED = 500
 GATES_NAMED = 3
 GATES_LOOKED_UP = 24
@@ -148,32 +150,94 @@ def limit(table, diffusion):
     return ratio0 + (ratio1 - ratio0) * (diffusion - area0) / (area1 - area0)
 
 
+# Black-box abstracts
+
+def read_abstracts(paths):
+    """Return the pins of every macro in the given LEF files, with their antenna areas."""
+    macros = {}
+    for path in paths:
+        if not os.path.isfile(path):
+            raise Failure(f"missing file {path}")
+        macro = pin = layer = None
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                words = line.split("#", 1)[0].replace(";", " ; ").split()
+                if not words:
+                    continue
+                if macro is None:
+                    if words[0] == "MACRO":
+                        macro = words[1]
+                        macros[macro] = []
+                    continue
+                if words[:2] == ["END", macro]:
+                    macro = None
+                elif words[0] == "ORIGIN" and [float(value) for value in words[1:3]] != [0.0, 0.0]:
+                    raise Failure(f"{path}:{number}: ORIGIN of {macro} is not 0 0")
+                elif words[0] == "PIN":
+                    pin = {"name": words[1], "gate": 0.0, "diff": 0.0, "boxes": []}
+                    macros[macro].append(pin)
+                elif pin is not None and words[:2] == ["END", pin["name"]]:
+                    pin = None
+                elif pin is not None and words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA"):
+                    pin["gate" if words[0] == "ANTENNAGATEAREA" else "diff"] += float(words[1])
+                elif pin is not None and words[0] == "LAYER":
+                    layer = words[1]
+                elif pin is not None and words[0] == "RECT":
+                    if layer not in ROUTING:
+                        raise Failure(f"{path}:{number}: pin {pin['name']} of {macro} on unknown layer {layer}")
+                    pin["boxes"].append((layer, db.DBox(*[float(value) for value in words[1:5]])))
+                elif pin is not None and words[0] == "POLYGON":
+                    raise Failure(f"{path}:{number}: POLYGON pins are not read, pin {pin['name']} of {macro}")
+    return macros
+
+
+def stand_in(box, area, dbu):
+    """Return a box centred in a pin box whose area is the given area over ABSTRACT_SCALE."""
+    target = area / ABSTRACT_SCALE / (dbu * dbu)
+    width = min(range(60, 141), key=lambda side: abs(side * round(target / side) - target))
+    height = max(1, round(target / width))
+    centre = box.center()
+    result = db.Box(centre.x - width // 2, centre.y - height // 2,
+                    centre.x - width // 2 + width, centre.y - height // 2 + height)
+    if not box.contains(result.p1) or not box.contains(result.p2):
+        raise Failure(f"an antenna area of {area} um2 does not fit in a pin box of {box}")
+    return result
+
+
 # Per-net measurement
 
-def expression(cut, copy_gates):
+def expression(cut, copy_gates, abstracts):
     """Build the per-net expression, which keeps nets over the lowest ratio of either table."""
-    text = ("var g = area(gate); var s = perimeter * thickness; put('gate', g); put('side', s); "
-            "put('diff', area(diff)); put('net', net.qname); put('cluster', net.cluster_id); ")
+    gate = " + ".join(["area(gate)"] + [f"scale * area(gate_{metal})" for metal in abstracts])
+    diff = " + ".join(["area(diff)"] + [f"scale * area(diff_{metal})" for metal in abstracts])
+    text = (f"var g = {gate}; var s = perimeter * thickness; put('gate', g); put('side', s); "
+            f"put('diff', {diff}); put('net', net.qname); put('cluster', net.cluster_id); ")
     over = "(s > lowest * g)"
     if cut:
         text += "var c = area(cut); put('cut', c); "
         over = "((s > lowest * g) || (c > lowest_cut * g))"
     over = f"(g > 0) && {over}"
     if copy_gates:
-        return text + f"skip(true); {over} && copy(layer=gate)"
+        layers = ", ".join(["gate"] + [f"gate_{metal}" for metal in abstracts])
+        return text + f"skip(true); {over} && copy(layers=[{layers}])"
     return text + f"skip(!({over}))"
 
 
 def measure(l2n, regions, rules, level, cut, copy_gates=False):
     """Return the metal (or gate) polygons, with their properties, of the nets over the lowest ratio."""
-    variables = {"thickness": rules[level]["thickness"], "lowest": min(ratio for _, ratio in rules[level]["table"])}
+    variables = {"thickness": rules[level]["thickness"], "lowest": min(ratio for _, ratio in rules[level]["table"]),
+                 "scale": ABSTRACT_SCALE}
     secondary = {"gate": regions["gate"], "diff": regions["sdiff"]}
+    abstracts = [metal for metal in STACK[: STACK.index(level) + 1] if f"gate_{metal}" in regions]
+    for metal in abstracts:
+        secondary[f"gate_{metal}"] = regions[f"gate_{metal}"]
+        secondary[f"diff_{metal}"] = regions[f"diff_{metal}"]
     keys = ["gate", "side", "diff", "net", "cluster"]
     if cut:
         variables["lowest_cut"] = min(ratio for _, ratio in rules[cut]["table"])
         secondary["cut"] = regions[cut]
         keys.append("cut")
-    output = l2n.evaluate_nets(regions[level], secondary, expression(cut, copy_gates), variables)
+    output = l2n.evaluate_nets(regions[level], secondary, expression(cut, copy_gates, abstracts), variables)
     shapes = []
     for polygon in output.each():
         properties = polygon.properties()
@@ -207,6 +271,13 @@ def extractor(dss, regions, level, with_cut):
     if with_cut:
         l2n.connect(regions[CUT_ABOVE[level]])
         l2n.connect(regions[level], regions[CUT_ABOVE[level]])
+
+    # Hang a black box's stated pin areas on the pin's own metal only, never on each other
+    for metal in chain:
+        for kind in ("gate", "diff"):
+            if f"{kind}_{metal}" in regions:
+                l2n.register(regions[f"{kind}_{metal}"], f"{kind}_{metal}")
+                l2n.connect(regions[f"{kind}_{metal}"], regions[metal])
     l2n.extract_netlist()
     return l2n
 
@@ -250,7 +321,7 @@ def instance_name(element):
 
 
 class Layout:
-    def __init__(self, path, top_name):
+    def __init__(self, path, top_name, abstracts):
         self.layout = db.Layout()
         self.layout.read(path)
         if not self.layout.has_cell(top_name):
@@ -258,9 +329,42 @@ class Layout:
         self.top = self.layout.cell(top_name)
         self.dbu = self.layout.dbu
         self.index = {}
-        for name, (number, datatype) in list(DRAWING.items()) + [(f"{n}_label", v) for n, v in LABEL.items()]:
+        for name, (number, datatype) in (list(DRAWING.items()) + [(f"{n}_label", v) for n, v in LABEL.items()]
+                                         + [(f"{n}_pin", v) for n, v in PIN.items()]):
             found = self.layout.find_layer(number, datatype)
             self.index[name] = found
+
+        # Draw each empty macro's pins from its abstract, with stand-ins for the stated areas
+        self.empty = []
+        self.stand_ins = []
+        self.abstract_layers = set()
+        drawn = set()
+        for instance in self.top.each_inst():
+            cell = instance.cell
+            if (cell.name.startswith(STANDARD_CELL) or cell.name.startswith("VIA_")
+                    or cell.name.endswith("_DEF_FILL") or not cell.bbox().empty()):
+                continue
+            if cell.name not in abstracts:
+                self.empty.append(cell.name)
+                continue
+            if cell.name not in drawn:
+                drawn.add(cell.name)
+                for pin in abstracts[cell.name]:
+                    for metal, box in pin["boxes"]:
+                        if self.index[metal] is None:
+                            self.index[metal] = self.layout.layer(*DRAWING[metal])
+                        shape_box = box.to_itype(self.dbu)
+                        cell.shapes(self.index[metal]).insert(shape_box)
+                        for kind in ("gate", "diff"):
+                            if pin[kind] > 0:
+                                layer = self.layout.layer(db.LayerInfo(f"{kind}_{metal}"))
+                                cell.shapes(layer).insert(stand_in(shape_box, pin[kind], self.dbu))
+                                self.index[f"{kind}_{metal}"] = layer
+                                self.abstract_layers.add(f"{kind}_{metal}")
+                        if pin["gate"] > 0:
+                            self.stand_ins.append((cell.name, pin["name"], shape_box))
+        self.empty = sorted(set(self.empty))
+
         self.macros = []
         for instance in self.top.each_inst():
             cell = instance.cell
@@ -273,6 +377,7 @@ class Layout:
                 "cell": cell.name,
                 "box": instance.bbox(),
                 "disp": (instance.trans.disp.x, instance.trans.disp.y),
+                "trans": instance.cplx_trans,
             })
         self.pin_cache = {}
 
@@ -350,6 +455,11 @@ class Layout:
     def gate_pin(self, polygon):
         """Return instance path, cell and pin of the transistor gate under the polygon."""
         centre = polygon.decompose_trapezoids()[0].bbox().center()
+        macro = self.macro_at(polygon.bbox())
+        if macro:
+            for cell, pin, box in self.stand_ins:
+                if cell == macro["cell"] and box.transformed(macro["trans"]).contains(centre):
+                    return f"{macro['name']}/{pin}", f"{cell} abstract"
         for iterator in self.probe("poly", db.Box(centre, centre).enlarged(1, 1)):
             shape = iterator.shape().polygon.transformed(iterator.trans())
             if not shape.inside(centre):
@@ -426,22 +536,42 @@ def run(arguments):
     progress(f"rules of {len(rules)} layers from {arguments.lef}")
     self_test(rules)
 
+    abstracts = read_abstracts(arguments.abstract)
     started = time.time()
-    layout = Layout(arguments.gds, arguments.top)
+    layout = Layout(arguments.gds, arguments.top, abstracts)
     progress(f"read {arguments.gds} in {time.time() - started:.0f} s, "
              f"{len(layout.macros)} macros in {arguments.top}, peak {peak_memory():.1f} GB")
+    for cell in layout.empty:
+        progress(f"{cell} is empty in the GDS and no abstract gives its pins, "
+                 "so pieces that end on it count no gate or diffusion there")
 
     dss = db.DeepShapeStore()
     dss.threads = arguments.threads
     regions = {}
     empty = []
+    pin_only = []
     for name in DRAWING:
         index = layout.index[name]
         if index is None:
             index = layout.layout.layer(*DRAWING[name])
         regions[name] = db.Region(layout.top.begin_shapes_rec(index), dss)
+
+        # Join pieces through pin-purpose metal, which the GDS writer leaves off the drawing layer
+        # at the partition's pins, so that a top wire ending on the outer part of a pin still meets
+        # the partition's wire. The kit's LVS and pin DRC read drawing only, so the stubs are listed.
+        pin = layout.index.get(f"{name}_pin")
+        if pin is not None:
+            pins = db.Region(layout.top.begin_shapes_rec(pin), dss)
+            beyond = pins - regions[name]
+            if not beyond.is_empty():
+                pin_only.append((name, beyond.count(), beyond.area() * layout.dbu * layout.dbu))
+            if not arguments.drawing_only:
+                regions[name] = regions[name] + pins
         if regions[name].is_empty():
             empty.append(name)
+    for name, count, area in pin_only:
+        progress(f"{name}: {count} pin-purpose shapes reach beyond drawing ({area:.3f} um2), "
+                 + ("not joined" if arguments.drawing_only else "joined as metal"))
     for name in REQUIRED:
         if name in empty:
             raise Failure(f"layer {name} {DRAWING[name][0]}/{DRAWING[name][1]} is empty in {arguments.top}")
@@ -452,6 +582,8 @@ def run(arguments):
     regions["sdiff"] = (regions["diff"] + regions["tap"]) - regions["poly"]
     if regions["gate"].is_empty():
         raise Failure(f"no poly crosses diff in {arguments.top}")
+    for name in sorted(layout.abstract_layers):
+        regions[name] = db.Region(layout.top.begin_shapes_rec(layout.index[name]), dss)
     progress(f"layers ready in {time.time() - started:.0f} s, empty: {', '.join(empty) or 'none'}")
 
     rows = []
@@ -541,7 +673,7 @@ def run(arguments):
             if cell and name not in item["pins"]:
                 item["pins"].append(name)
 
-    return write_report(arguments, layout, rules, rows, violations, time.time() - started)
+    return write_report(arguments, layout, rules, rows, violations, pin_only, time.time() - started)
 
 
 def describe(item, dbu):
@@ -565,7 +697,7 @@ def describe(item, dbu):
             f"| net {item['name'] or '-'} | gates {pins}{placed}")
 
 
-def write_report(arguments, layout, rules, rows, violations, elapsed):
+def write_report(arguments, layout, rules, rows, violations, pin_only, elapsed):
     sram = [item for item in violations if item["kind"] == "inside" and item["macro"]["cell"].startswith(SRAM_CELL)]
     judged = [item for item in violations if item not in sram]
     counts = {kind: sum(1 for item in judged if item["kind"] == kind) for kind in ("inside", "across", "top")}
@@ -578,18 +710,26 @@ def write_report(arguments, layout, rules, rows, violations, elapsed):
              "(perimeter times THICKNESS) or cut area over the gate area on it, and its limit is the layer's",
              "PWL table at the source and drain diffusion on it, its last segment extended beyond the table.",
              "Pieces without a gate are not judged.", "",
-             f"{'Layer':8}{'Limit table':44}{'Nets':>10}{'Over':>8}{'Level (s)':>10}"]
+             f"{'Layer':8}{'Limit table':50}{'Nets':>10}{'Over':>8}{'Level (s)':>11}"]
     for layer, state, nets, over, seconds in rows:
         table = " ".join(f"({area:g} {ratio:g})" for area, ratio in rules[layer]["table"])
         if state == "empty":
-            lines.append(f"{layer:8}{table:44}{'empty':>10}{'-':>8}{'-':>10}")
+            lines.append(f"{layer:8}{table:50}{'empty':>10}{'-':>8}{'-':>11}")
         else:
-            lines.append(f"{layer:8}{table:44}{nets:>10}{over:>8}{seconds:>10.0f}")
+            lines.append(f"{layer:8}{table:50}{nets:>10}{over:>8}{seconds:>11.0f}")
 
     macros = ", ".join(f"{macro['name']} ({macro['cell']})" for macro in layout.macros[:20])
     if len(layout.macros) > 20:
         macros += f" and {len(layout.macros) - 20} more"
-    lines += ["", f"Macros: {macros or 'none'}", "",
+    lines += ["", f"Macros: {macros or 'none'}"]
+    if arguments.abstract:
+        lines.append(f"Pins and antenna areas of empty macros from: {', '.join(arguments.abstract)}")
+    if layout.empty:
+        lines.append(f"Empty in the GDS without an abstract, measured as bare wire ends: {', '.join(layout.empty)}")
+    for name, count, area in pin_only:
+        lines.append(f"Pin purpose beyond drawing on {name}: {count} shapes, {area:.3f} um2, "
+                     + ("not joined (drawing only)" if arguments.drawing_only else "joined as metal"))
+    lines += ["",
               f"Violations outside SRAM macros: {len(judged)} "
               f"({counts['inside']} inside a macro, {counts['across']} across a macro edge, {counts['top']} in the top)"]
     lines += [f"VIOLATION {describe(item, dbu)}" for item in judged]
@@ -622,6 +762,10 @@ def main():
     parser.add_argument("lef")
     parser.add_argument("report")
     parser.add_argument("threads", type=int)
+    parser.add_argument("--drawing-only", action="store_true",
+                        help="join pieces through drawing shapes only, leaving pin-purpose metal out")
+    parser.add_argument("--abstract", action="append", default=[], metavar="LEF",
+                        help="LEF of a macro that is empty in the GDS, whose pins and antenna areas then stand in")
     arguments = parser.parse_args()
     try:
         return run(arguments)

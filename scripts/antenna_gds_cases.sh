@@ -17,8 +17,9 @@ fi
 # Run one layout, and keep the status and log
 measure() {
   local name=$1 gds=${2:-$out/$1.gds} rules=${3:-$lef}
+  shift $(($# < 3 ? $# : 3))
   echo "antenna_gds_cases: running $name"
-  timeout 600 "$PYTHON_EXE" scripts/antenna_gds.py "$gds" antenna_case "$rules" "$out/$name.rpt" 1 \
+  timeout 600 "$PYTHON_EXE" scripts/antenna_gds.py "$gds" antenna_case "$rules" "$out/$name.rpt" 1 "$@" \
     > "$out/$name.log" 2>&1
 }
 
@@ -68,6 +69,28 @@ measure sram_inside
 judge sram_inside $? 0 "^SRAM VIOLATION met3 ratio 802\.4 limit 400\.0 .*\| inside u_ram \(sky130_sram_case\) \|" \
   "^PASS antenna_gds: 0 violations \(.*, 1 inside SRAM macros"
 grep -q "^SRAM VIOLATION" "$out/sram_inside.rpt" || { echo "FAIL sram_inside: no SRAM section line in $out/sram_inside.rpt"; missed=1; }
+
+# An empty box cell: its output pin's wire to a gate counts no diffusion, 802.4 as above
+measure black_box
+judge black_box $? 1 "^VIOLATION met3 ratio 802\.4 limit 400\.0 .*\| top \|.*\| net box_out " \
+  "^FAIL antenna_gds: 1 violations \(0 inside a macro, 0 across a macro edge, 1 in the top"
+
+# With its abstract, the output pin's 0.891 um2 lifts that limit to 2956.4 and the input pin's
+# 0.2475 um2 gate carries 160.48 um2 of side area: 160.48 / 0.2475 = 648.4
+measure black_box_abstract "$out/black_box.gds" "$lef" --abstract "$out/capture_box.lef"
+judge black_box_abstract $? 1 "^VIOLATION met3 ratio 648\.4 limit 400\.0 .*\| across u_box \(capture_box\) \|.*\| gates u_box/din \(capture_box abstract\)" \
+  "^FAIL antenna_gds: 1 violations \(0 inside a macro, 1 across a macro edge, 0 in the top"
+
+# A top wire ending on the pin-purpose part of a macro pin joins the macro's gate through it:
+# 100 + 0.8 + 0.2 um of met3 in one 0.3 um strip, 2 x (101 + 0.3) um x 0.8 um / 0.2 um2 = 810.4
+measure pin_join
+judge pin_join $? 1 "^VIOLATION met3 ratio 810\.4 limit 400\.0 .*\| across u_receiver \(receiver_macro\) \|" \
+  "^FAIL antenna_gds: 1 violations \(0 inside a macro, 1 across a macro edge, 0 in the top"
+
+# On drawing alone the top wire has no gate and the macro's own piece is short
+measure pin_join_drawing "$out/pin_join.gds" "$lef" --drawing-only
+judge pin_join_drawing $? 0 "^antenna_gds: met3: 1 pin-purpose shapes reach beyond drawing \(0\.138 um2\), not joined" \
+  "^PASS antenna_gds: 0 violations"
 
 # Rules without the met3 table must stop the check
 sed '/^LAYER met3$/,/^END met3$/{/ANTENNADIFFSIDEAREARATIO/d}' "$lef" > "$out/no_met3_rule.tlef"

@@ -21,6 +21,7 @@ LAYERS = {
     "via3": (70, 44),
     "met4": (71, 20),
     "met1_label": (68, 5),
+    "met3_pin": (70, 16),
 }
 
 # Cut and landing sizes per stack step (um)
@@ -55,12 +56,12 @@ class Builder:
             self.square(cell, cut, x, y, CUTS[cut])
             self.square(cell, upper, x, y, PAD, net)
 
-    def receiver(self, cell, upto="met2"):
-        """Gate of 0.2 x 1.0 um (0.2 um2) at the origin, its poly contacted at (0.5, 1.5)."""
-        self.box(cell, "diff", 0.0, 0.0, 1.0, 1.0)
-        self.box(cell, "poly", 0.4, -0.3, 0.6, 1.5)
-        self.box(cell, "poly", 0.3, 1.3, 0.7, 1.7)
-        self.stack(cell, 0.5, 1.5, upto)
+    def receiver(self, cell, upto="met2", x=0.0, y=0.0):
+        """Gate of 0.2 x 1.0 um (0.2 um2) at (x, y), its poly contacted at (x + 0.5, y + 1.5)."""
+        self.box(cell, "diff", x, y, x + 1.0, y + 1.0)
+        self.box(cell, "poly", x + 0.4, y - 0.3, x + 0.6, y + 1.5)
+        self.box(cell, "poly", x + 0.3, y + 1.3, x + 0.7, y + 1.7)
+        self.stack(cell, x + 0.5, y + 1.5, upto)
 
     def driver(self, cell, x, y, upto, net=None):
         """Drain diffusion of 1.0 x 1.0 um (1.0 um2) contacted at its centre."""
@@ -171,6 +172,68 @@ def case_inside(path, macro_name, instance_name):
     builder.write(path)
 
 
+BLACK_BOX_LEF = """VERSION 5.8 ;
+MACRO capture_box
+  CLASS BLOCK ;
+  ORIGIN 0 0 ;
+  SIZE 20 BY 20 ;
+  PIN dout
+    DIRECTION OUTPUT ;
+    ANTENNADIFFAREA 0.891 ;
+    PORT
+      LAYER met3 ;
+        RECT 0.35 1.35 0.65 1.65 ;
+    END
+  END dout
+  PIN din
+    DIRECTION INPUT ;
+    ANTENNAGATEAREA 0.2475 ;
+    PORT
+      LAYER met3 ;
+        RECT 0.35 11.35 0.65 11.65 ;
+    END
+  END din
+END capture_box
+END LIBRARY
+"""
+
+
+def case_black_box(path):
+    builder = Builder("antenna_case")
+    box = builder.child("capture_box")
+    builder.place(builder.top, box, 0.0, 0.0, "u_box")
+    top = builder.top
+
+    # Drive a gate at the far end of 100 um of met3 from the box's output pin
+    long_met3(builder, top, 0.5, 1.5, "box_out")
+    builder.receiver(top, "met2", 99.7, 0.0)
+    builder.square(top, "via2", 100.2, 1.5, CUTS["via2"])
+
+    # Load the box's input pin with 100 um of met3 that meets its driver on met4
+    long_met3(builder, top, 0.5, 11.5, "box_in")
+    builder.driver(top, 100.2, 13.5, "met3", "box_in")
+    met4_jumper(builder, top, 100.2, 11.5, 13.5, "box_in")
+    builder.write(path)
+    with open(os.path.join(os.path.dirname(path), "capture_box.lef"), "w") as handle:
+        handle.write(BLACK_BOX_LEF)
+
+
+def case_pin_join(path):
+    builder = Builder("antenna_case")
+    macro = builder.child("receiver_macro")
+
+    # Stop the macro's met3 0.46 um inside its edge, with pin purpose alone out to the edge
+    builder.receiver(macro, "met2", 0.2, 0.0)
+    builder.square(macro, "via2", 0.7, 1.5, CUTS["via2"])
+    builder.box(macro, "met3", 0.46, 1.35, 1.0, 1.65)
+    builder.box(macro, "met3_pin", 0.0, 1.35, 0.8, 1.65)
+    builder.place(builder.top, macro, 100.0, 0.0, "u_receiver")
+
+    # End the top's 100 um of met3 on the macro's edge
+    builder.box(builder.top, "met3", 0.0, 1.35, 100.0, 1.65, "data_in")
+    builder.write(path)
+
+
 CASES = {
     "met4_driver": case_met4_driver,
     "diode": case_diode,
@@ -179,6 +242,8 @@ CASES = {
     "long_li1": case_long_li1,
     "sram_inside": lambda path: case_inside(path, "sky130_sram_case", "u_ram"),
     "partition_inside": lambda path: case_inside(path, "bar_group", "u_bar_group0"),
+    "black_box": case_black_box,
+    "pin_join": case_pin_join,
 }
 
 
