@@ -355,22 +355,41 @@ The report lists every violation with its ratio, limit, location, net and gate
 pins, and says whether the piece lies inside one macro instance, crosses a
 macro edge or lies in the top alone. A piece inside a kit SRAM is listed in a
 section of its own and does not fail the check, because that layout is the
-kit's. ``scripts/antenna_gds_cases.sh`` runs the check on seven small layouts
+kit's. ``scripts/antenna_gds_cases.sh`` runs the check on nine small layouts
 and two bad inputs, each with its expected ratio or failure line.
 
-======================  ==========  =====================================  ========  ======
-layout                  violations  closest to its limit                   run time  memory
-======================  ==========  =====================================  ========  ======
-``bar_group`` (eco3)    0           met3 356.6 of 400 (``net4731``)        106 s     0.65 GB
-======================  ==========  =====================================  ========  ======
+Two parts of the merged GDS need care:
 
-The partition's figures agree with OpenROAD's ``check_antennas`` on the same
-database, which also finds no violation, to within 0.05 on every net compared.
-Run times are on three threads.
+- ``gate_capture`` has no layout. With ``--abstract views/gate_capture.lef``
+  its pins are drawn from the abstract and carry its stated gate and
+  diffusion areas, as sign-off sees them. Without it, a piece that ends on
+  the macro counts nothing there.
+- The partition's met3 pins reach 0.46 um beyond its own drawn wires on pin
+  purpose (70/16) alone, and every top-level wire to a partition pin ends on
+  that part. The check therefore joins pin-purpose metal to the drawing layer
+  and lists its area. ``--drawing-only`` measures drawing alone, in which
+  each of the 728 partition pin connections is open. The kit's LVS deck and
+  its pin-purpose DRC read drawing only, so these stubs must be drawn before
+  the GDS can pass them.
 
-Note that the check reads drawing layers only. The partition's met3 pins are
-drawn only partly on the drawing layer (58% of their area is pin purpose
-alone), so a top-level wire that ends on a part of a pin outside the
-partition's own wire is not joined to it in the GDS and is measured as two
-pieces. ``gate_capture`` is empty in the GDS, so a top-level piece that ends
-on one of its outputs counts no diffusion.
+The table gives the runs on three threads.
+
+================================  ==========  ========  ======
+layout                            violations  run time  memory
+================================  ==========  ========  ======
+``bar_group`` eco3                0           141 s     0.75 GB
+``rotor_engine`` eco3             0           1,095 s   2.5 GB
+``rotor_engine`` eco3, drawing    4           1,097 s   2.4 GB
+``rotor_engine`` base             1           977 s     2.4 GB
+================================  ==========  ========  ======
+
+On drawing alone, the four violations of the eco3 top are top-level met3
+wires to partition inputs, cut off at the pin stubs (``net23551`` at 471.5 of
+400 with the top's gate only). Joined, ``net23551`` adds the partition's input
+gate and measures 270.6 of 400. ``flux_data[237]`` measures 654.4 on met3, as
+the partition's driver joins it only on met4, and passes because the diode
+beside ``u_flux_sum0/place21004`` gives it 0.435 um2 of diffusion (limit
+2,773.9). The one violation of the base top, ``net17674`` on met1 at 408.5 of
+400, counts the met1 of the ``sdfrtp_1`` cell's own ``RESET_B`` pin, which
+OpenROAD leaves out (396.94). On the partition alone, the figures agree with
+``check_antennas`` to within 0.05, and neither finds a violation.
