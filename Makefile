@@ -2,6 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
+PYTHON_EXE ?= python3
 
 BAR_GROUP_RESULTS = build/bar_group/results/sky130hd/bar_group/base
 ROTOR_ENGINE_RESULTS = build/rotor_engine/results/sky130hd/rotor_engine/base

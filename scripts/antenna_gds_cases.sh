@@ -6,10 +6,11 @@ cd "$(dirname "$0")/.."
 out=${1:-build/antenna_gds/cases}
 mkdir -p "$out"
 lef=$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+python=${PYTHON_EXE:-python3}
 missed=0
 
 # Write the layouts
-if ! "$PYTHON_EXE" tests/cases/antenna_cases.py "$out" > "$out/layouts.log" 2>&1; then
+if ! "$python" tests/cases/antenna_cases.py "$out" > "$out/layouts.log" 2>&1; then
   echo "antenna_gds_cases: FAIL, cannot write the layouts (see $out/layouts.log)"
   exit 1
 fi
@@ -19,7 +20,7 @@ measure() {
   local name=$1 gds=${2:-$out/$1.gds} rules=${3:-$lef}
   shift $(($# < 3 ? $# : 3))
   echo "antenna_gds_cases: running $name"
-  timeout 600 "$PYTHON_EXE" scripts/antenna_gds.py "$gds" antenna_case "$rules" "$out/$name.rpt" 1 "$@" \
+  timeout 600 "$python" scripts/antenna_gds.py "$gds" antenna_case "$rules" "$out/$name.rpt" 1 "$@" \
     > "$out/$name.log" 2>&1
 }
 

@@ -36,6 +36,8 @@ flow_checks() {
 python_checks() {
   echo "ci: model, view and stage key tests"
   python3 -m pytest -q model/test_model.py tests/views/test_views.py tests/flow/test_stage_keys.py
+  echo "ci: GDS antenna check on its cases"
+  scripts/antenna_gds_cases.sh build/ci/antenna_gds
   echo "ci: unit benches"
   make unit
   echo "ci: formal proofs of the top's survivors and the partition's coupling count"
