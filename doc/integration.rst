@@ -368,28 +368,36 @@ Two parts of the merged GDS need care:
   purpose (70/16) alone, and every top-level wire to a partition pin ends on
   that part. The check therefore joins pin-purpose metal to the drawing layer
   and lists its area. ``--drawing-only`` measures drawing alone, in which
-  each of the 728 partition pin connections is open. The kit's LVS deck and
-  its pin-purpose DRC read drawing only, so these stubs must be drawn before
-  the GDS can pass them.
+  each of the 728 partition pin connections is open. Sign-off's DRC and its
+  Magic extraction count pin shapes as metal, and so does the kit's Magic
+  technology, but the kit's KLayout LVS deck and its pin-purpose DRC read
+  drawing only. If your mask flow takes metal from drawing alone, these
+  stubs must be drawn before tape-out. The top's own pins were not measured.
 
-The table gives the runs on three threads.
+The table gives the runs on three threads. Run 41 is the top before the
+third round's port register edit, and run 42 the released top. The base
+layout is the top after detailed routing, before its repair rounds.
 
-================================  ==========  ========  ======
-layout                            violations  run time  memory
-================================  ==========  ========  ======
-``bar_group`` eco3                0           141 s     0.75 GB
-``rotor_engine`` eco3             0           1,095 s   2.5 GB
-``rotor_engine`` eco3, drawing    4           1,097 s   2.4 GB
-``rotor_engine`` base             1           977 s     2.4 GB
-================================  ==========  ========  ======
+==================================  ==========  ========  ======
+layout                              violations  run time  memory
+==================================  ==========  ========  ======
+``bar_group`` eco3, run 40          0           125 s     0.7 GB
+``rotor_engine`` eco3, run 42       0           1,094 s   2.4 GB
+``rotor_engine`` eco3, run 41       0           1,095 s   2.5 GB
+``rotor_engine`` eco3, run 41,      4           1,097 s   2.4 GB
+drawing only
+``rotor_engine`` base, run 41       1           977 s     2.4 GB
+==================================  ==========  ========  ======
 
-On drawing alone, the four violations of the eco3 top are top-level met3
+On drawing alone, the four violations of run 41's top are top-level met3
 wires to partition inputs, cut off at the pin stubs (``net23551`` at 471.5 of
 400 with the top's gate only). Joined, ``net23551`` adds the partition's input
-gate and measures 270.6 of 400. ``flux_data[237]`` measures 654.4 on met3, as
-the partition's driver joins it only on met4, and passes because the diode
-beside ``u_flux_sum0/place21004`` gives it 0.435 um2 of diffusion (limit
-2,773.9). The one violation of the base top, ``net17674`` on met1 at 408.5 of
-400, counts the met1 of the ``sdfrtp_1`` cell's own ``RESET_B`` pin, which
-OpenROAD leaves out (396.94). On the partition alone, the figures agree with
-``check_antennas`` to within 0.05, and neither finds a violation.
+gate and measures 270.6 of 400. ``flux_data[237]`` measures 654.4 on met3 in
+run 41, as the partition's driver joins it only on met4, and passes because
+the diode beside ``u_flux_sum0/place21004`` gives it 0.435 um2 of diffusion
+(limit 2,773.9). The one violation of the base top, ``net17674`` on met1 at
+408.5 of 400, counts the met1 of the ``sdfrtp_1`` cell's own ``RESET_B`` pin,
+which OpenROAD leaves out (396.94). It is within its limit after the repair
+rounds. On the
+partition alone, the figures agree with ``check_antennas`` to within 0.05,
+and neither finds a violation.

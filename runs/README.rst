@@ -464,11 +464,44 @@ threads, runs 8 to 17 eight; from run 18 on the repair rounds and the top use si
      - 0
      - 461,850
      - `18_release.rst <18_release.rst>`_
+   * - 40
+     - bar_group
+     - b65e16b
+     - release 1.0.3 build, GDS, sign-off
+     - +0.122
+     - 0.000
+     - +0.062
+     - 0
+     - 0
+     - 351,364
+     - `19_release.rst <19_release.rst>`_
+   * - 41
+     - rotor_engine
+     - 5934b15
+     - diodes on partition outputs, GDS, sign-off: port skew 0.516 ns at ss
+     - +0.211
+     - 0.000
+     - +0.010
+     - 0
+     - 0
+     - 462,282
+     - `19_release.rst <19_release.rst>`_
+   * - 42
+     - rotor_engine
+     - 5934b15
+     - third round again with the port register edit, GDS, sign-off
+     - +0.208
+     - 0.000
+     - +0.011
+     - 0
+     - 0
+     - 462,292
+     - `19_release.rst <19_release.rst>`_
 
 ``signoff.csv`` holds the main figures of the release 1.0.2 build, partition
 run 36 (equal to run 32) and top run 39, written by ``signoff run
 signoff/NAME.toml --record`` (SIGNOFF PASS at the top). The check ``record``
-of later runs reads it.
+of later runs reads it, and runs 40 and 42 of release 1.0.3 passed it.
 
 The segment count was chosen from synthesis and the bench, as
 `03_segment_count.rst <03_segment_count.rst>`_ records.

@@ -2,11 +2,11 @@
 
 The rotor engine is a deep-bar induction-machine rotor solver for a motor-emulation tester ASIC, in sky130 (sky130_fd_sc_hd cells and the kit's SRAMs) at 75 MHz. Every 150 cycles it advances one emulated machine by a 2.0 us model step: it converts the inverter's gate timestamps into volt-seconds, solves the stator with its transient inductance, solves the 28 rotor bars as ladders of four radial segments in four hardened `bar_group` partitions, sums their flux, updates torque, speed and angle, and sends a 64-bit word of phase currents, speed and torque to the DAC interface. A host loads tables, factors and parameters over an in-band packet link on its own clock.
 
-<img src="runs/rotor_engine_route.png" width="280" alt="Routed top level, run 39">
+<img src="runs/rotor_engine_route.png" width="280" alt="Routed top level, run 42">
 
-## Release 1.0.2
+## Release 1.0.3
 
-Release 1.0.2 mends three faults of the top's RTL, settles points that the interface document and the specification left open, and lays the top out again. A parameter set that takes effect at a step start is now read from the step's first cycle, so FRICTION no longer reaches the net torque one step late. The gate-capture macro is armed with a run's first step, so a RUN taken while the last step after a STOP still runs no longer moves the windows. Either reset now closes the host port at once. Each fault has a bench case that fails on the RTL before the fix (`runs/18_release.rst`). The partition's layout inputs are those of release 1.0.1, and its run 36 repeats run 34. The top was laid out again from commit `1e58550`, and its third repair round was mended twice (`d89ffce`, `2e07ee1`) after sign-off found slew misses, giving run 39. Figures come from runs 36 and 39; own checks are marked (own).
+Release 1.0.3 protects the top's gates on partition outputs against the antenna effect and lays the top out again. The partition's abstract states none of the metal inside the partition, so sign-off's antenna check judged such a gate by the top's wires alone, and a measurement of release 1.0.2's merged GDS found `u_flux_sum0/place21004/A` at a met3 ratio of 665 against 400. The top's global route stage and each repair round now put a diode beside every cell that a partition output drives (`flow/rotor_engine/partition_diodes.tcl`). The new own check `scripts/antenna_gds.py` (`make antenna-gds`) measures the antenna ratios on the merged GDS with the macros' contents, and finds no violation at either level. The diodes moved two port registers over sign-off's 0.5 ns port skew limit, which a new edit of the third repair round mends (`runs/19_release.rst`). The RTL, constraints and partition layout inputs are those of release 1.0.2, and partition run 40 repeats run 36. Figures come from runs 40 and 42, built from `f8ddd27`; own checks are marked (own).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
