@@ -341,6 +341,11 @@ ratios on the merged GDS, macro contents included, and ``make antenna-gds``
 runs it on the final GDS of both levels. It stands beside sign-off's check and
 does not replace it.
 
+The top puts a ``diode_2`` beside every standard cell that a partition output
+drives, after global routing and in each repair round, because the
+partition's driver may join its output wire only on a higher layer than the
+wire that reaches the top's gate.
+
 For each routing layer, a piece is a set of shapes connected through that
 layer and the layers below it, down to poly and diffusion. Its ratio is the
 side area on that layer (perimeter times THICKNESS) over the area of poly on

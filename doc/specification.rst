@@ -654,7 +654,10 @@ gets a clock buffer of its own per cluster of at most eight, in up to four
 rounds, because a parameter register was clocked 0.95 ns early and broke the
 0.5 ns port skew limit; in release 1.0's build 206 such buffers brought the
 registers to -0.30 to +0.85 ns about the mean on placement estimates, and
-sign-off measured a port skew of 0.412 ns at the slow corner (run 33).
+sign-off measured a port skew of 0.412 ns at the slow corner (run 33). The
+top's third repair round then moves each register at a ``clk`` port that
+lies more than 0.42 ns from the mean (on arrivals with the 5% late derate) to
+the leaf net within 300 um that brings it nearest the mean.
 
 In the partition the tree builder clocks the gated state rings about 0.4 ns
 before the ungated registers. The segment select registers (``upper_segment``,

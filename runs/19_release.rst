@@ -110,11 +110,23 @@ cell area (um2)                 462,282             462,292
 power at tt (mW)                171.0               171.0
 ==============================  ==================  ==================
 
-Run 39 of release 1.0.2 read +0.203 / +0.019 ns at func ss and ff, port skew
+Run 39 of release 1.0.2 read setup +0.203 ns at func ss, hold +0.019 ns at ff, port skew
 0.478 ns, and 43,308 cells. The top's hold slack at ff fell from +0.019 to
 +0.011 ns, and the cause of the 8 ps was not traced.
 
 Not run or still open
 ---------------------
 
-OPEN
+The own scripts ran one by one on run 40 and run 42, not through
+``scripts/signoff_all.sh``: chains, clock balance (SRAM pins within 0.488 ns
+of their capture registers at ss), scan flush, four-state reset, flat timing
+(hold +0.011 ns at ff, boundary +0.083 ns), layout and floorplan checks,
+analog supply LVS, worst paths and the SRAM budget all passed. CI (``.ci/run``
+on a clean clone with an empty ``HOME``) passed at ``d483b07``.
+
+Not fixed here: the partition's met3 pins reach 0.46 um beyond its drawn
+wires on pin purpose alone, and on drawing alone each of run 41's 728
+partition pin connections is open (integration notes, Antenna ratios across
+macro edges). Sign-off's DRC and LVS count pin shapes as metal, the kit's
+KLayout LVS deck does not. The top's hand-off LEF carries no antenna values.
+The cause of the 8 ps of hold lost at ff was not traced.
