@@ -41,7 +41,7 @@ Open:
 - The release build is not one `make signoff` from a clean checkout. One clone with an empty `build/` built the partition and the top's stages up to its second repair round at `38030ab`, and the third round ran at `f8ddd27` on a copy of that build (`runs/19_release.rst`). The two commits differ only in the third round's edits. Sign-off and the own scripts were run one by one, not by `scripts/signoff_all.sh`.
 - The partition's met3 pins reach 0.46 um beyond its own drawn wires on pin purpose (70/16) alone, and every top-level wire to a partition pin ends there. Sign-off's DRC and Magic extraction, and the kit's Magic technology, count pin shapes as metal, but the kit's KLayout LVS deck and its pin-purpose DRC read drawing only, and on drawing alone all 728 partition pin connections of run 41 are open. If the mask takes metal from drawing alone, these stubs must be drawn. The top's own pins were not measured (integration notes, Antenna ratios across macro edges).
 - The top's hand-off LEF, as written by OpenROAD, carries no antenna values, so a chip-level check sees no gate behind the top's inputs.
-- The specification's figures of the floorplan, flat timing by port group, clock tree, worst paths and cells per unit, and the integration notes' power, drop, chain and SRAM limit figures, are still those of release 1.0's build (runs 32 and 33), as they say. This release's figures are in the table above, `runs/18_release.rst`, `runs/worst_paths_*.txt` and `runs/signoff.csv`.
+- The specification's figures of the floorplan, flat timing by port group, clock tree, worst paths and cells per unit, and the integration notes' power, drop, chain and SRAM limit figures, are still those of release 1.0's build (runs 32 and 33), as they say. This release's figures are in the table above, `runs/19_release.rst` and `runs/worst_paths_*.txt`.
 - The top's hold slack at ff is +0.011 ns at sign-off, down from +0.019 ns in run 39, and the cause was not traced. The bench's port check that runs in every test closes the host port for only two `host_clk` edges after a main release; the full rule is checked in `reset_phases`, where one release phase in eight cannot show a port that opens one `clk` cycle early.
 
 ## Tools
